@@ -182,17 +182,32 @@ The top places the four partitions in a row along the south core edge, in channe
 to east, 25 um apart, so that each channel's PHY pins lie just above the matching top pins. The top
 logic is a band above them. No signal crosses a macro from north to south, because the macros
 block Metal1 to Metal4 and Metal5 runs east-west. The band is therefore sized from the nets that
-must pass around the macros. Each partition has about 310 north-edge nets and the crossbar about
+must pass around the macros. Each partition has about 280 north-edge nets and the crossbar about
 560 bank nets, against about 4.2 usable tracks per um of height on Metal3 and Metal5. Partitions 2
-and 3 bring about 620 nets into the corridor under the lower banks from its west end, which with
-the 560 bank nets needs about 665 um of height before halos and the descriptor SRAM. The band is
-therefore about 800 um, and the die about 3,000 x 2,000 um.
+and 3 bring about 560 nets into the corridor under the lower banks from its west end, which with
+the 560 bank nets needs about 800 um of band with the halos and the descriptor SRAM.
 
-The four staging banks form a 2 x 2 block with a gap of about 100 um between the two pairs, pin
-edges facing a central channel that holds the crossbar. The channel opens at both ends, and north
-to south routes pass through the gap. The descriptor SRAM lies along the north edge clear of the
-staging block, above the scheduler, which sits in the middle where its grants reach all four
-partitions. The register file and its crossing sit on the west edge by their pins.
+The band must also hold the top's own cells. With padding they take about 1.31 mm2, and at 42% of
+the band's rows, with 40 um kept clear round every SRAM, they need a band of about 1,320 um, which
+is the larger figure and sets the die at 3,196.80 x 2,613.12 um. The height beyond the routing
+estimate is shared out by where the first global routes overflowed (run 018): 45% goes to the
+channel between the bank rows, whose traffic leaves through its west end and the gap, and the rest
+goes in equal parts to the corridor and to the strip round the descriptor SRAM.
+
+The four staging banks form a 2 x 2 block with a gap of 320 um between the two pairs, pin edges
+facing a central channel that holds the crossbar. The block stands flush with the east core edge,
+so the band west of it is one open area of about 1,200 x 1,320 um, into which the channel opens.
+The scheduler, the host interface and the descriptor queue are placed there, and north to south
+routes pass the block at its west end or through the gap, whose rows are cut so that it holds no
+cells. With the block centred, each wing was about 630 um wide, too narrow for the scheduler, which
+spread round the lower west bank and then had its own nets routed over it (run 023). At a gap of
+100 um about 580 crossbar nets had to cross the lower banks against about 340 vertical tracks, and
+at 240 um about 65 nets were still routed over the east pair (run 018).
+
+The descriptor SRAM lies along the north edge over the open area, centred on it but far enough
+east to leave the host pins a slot on every second Metal2 track with a quarter to spare. The host
+pins lie west of it and the decoder pins east of it. The register file and its crossing sit in a
+fence on the west edge by their pins.
 
 Manufacturability rules
 -----------------------

@@ -114,10 +114,13 @@ set core_width [expr {3 * $partition_pitch + $partition_width}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set die_width [snap [expr {$core_x1 + $core_margin}] $site_width]
 
-# Staging block: two pairs of banks with a gap, centred, pin edges facing the crossbar channel
+# Staging block: two pairs of banks with a gap, flush with the east core edge, pin edges facing the
+# crossbar channel. Centred, it cut the band into wings too small for the scheduler, which then
+# spread round the lower west bank and routed its own nets over it (run 023). Flush east, the
+# band west of it is one open area and the channel opens westwards into it.
 set block_width [expr {2 * $bank_width + $bank_gap}]
-set west_x [snap [expr {$core_x0 + ($core_width - $block_width) / 2}] $site_width]
-set east_x [snap [expr {$west_x + $bank_width + $bank_gap}] $site_width]
+set east_x [expr {floor(($core_x1 - $bank_width) / $site_width + 1e-6) * $site_width}]
+set west_x [snap [expr {$east_x - $bank_gap - $bank_width}] $site_width]
 set under 0
 foreach channel {0 1 2 3} {
   set x0 [expr {$core_x0 + $channel * $partition_pitch}]
@@ -139,11 +142,13 @@ set routed_band [expr {$corridor + 2 * $bank_height + $channel_height + $clearan
 set macro_area [expr {4 * ($bank_width + 2 * $macro_halo) * ($bank_height + 2 * $macro_halo) + \
   ($descriptor_width + 2 * $macro_halo) * ($descriptor_height + $macro_halo)}]
 set placed_band [expr {($padded_area / $band_utilization + $macro_area) / $core_width}]
+# Height beyond the routing estimate goes mostly to the channel between the bank rows, whose traffic
+# leaves through its two ends and the gap.
 if {$placed_band > $routed_band} {
-  set extra [expr {($placed_band - $routed_band) / 3}]
-  set corridor [expr {$corridor + $extra}]
-  set channel_height [expr {$channel_height + $extra}]
-  set clearance [expr {$clearance + $extra}]
+  set extra [expr {$placed_band - $routed_band}]
+  set corridor [expr {$corridor + $extra * (1.0 - $channel_share) / 2}]
+  set channel_height [expr {$channel_height + $extra * $channel_share}]
+  set clearance [expr {$clearance + $extra * (1.0 - $channel_share) / 2}]
 }
 set band [expr {$corridor + 2 * $bank_height + $channel_height + $clearance + $descriptor_height}]
 set core_y1 [expr {$core_y0 + ceil(($partition_top + $band - $core_y0) / $row_height) * $row_height}]
@@ -179,8 +184,19 @@ foreach bank $banks x [list $west_x $east_x $west_x $east_x] y [list $lower_y $l
   $bank setPlacementStatus FIRM
 }
 
-# Descriptor SRAM flush with the north core edge, centred over the scheduler
-set descriptor_x [snap [expr {$core_x0 + ($core_width - $descriptor_width) / 2}] $site_width]
+# Descriptor SRAM flush with the north core edge, centred over the open area west of the staging
+# block, where the scheduler is placed
+# The host pins west of it need a slot every second Metal2 track, with a quarter to spare.
+set open_x1 [expr {$west_x - $macro_halo}]
+set host_pins 0
+foreach bterm [$block getBTerms] {
+  if {[string match host_* [$bterm getName]]} {
+    incr host_pins
+  }
+}
+set host_span [expr {1.25 * $host_pins * 2 * [microns [[$tech findLayer $pin_layer_vertical] getPitch]]}]
+set descriptor_x [expr {max(($core_x0 + $open_x1 - $descriptor_width) / 2, $core_x0 + $host_span + $macro_halo)}]
+set descriptor_x [snap $descriptor_x $site_width]
 set descriptor_y [expr {$core_y1 - $descriptor_height}]
 $descriptor setOrient R0
 $descriptor setLocation [dbu $descriptor_x] [dbu $descriptor_y]
