@@ -145,23 +145,14 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - 44,768 (synthesis)
      - not recorded
-   * - `020 <020-channel-closed.rst>`__
-     - fseq_channel
-     - GDS, views, two routed ECO rounds, full sign-off
-     - +0.030 / 0
-     - +0.219 / +0.046
-     - 0
-     - 0
-     - 22,668 (placed, with buffers)
-     - 598,664 (placed, 65%)
-   * - `019 <019-trunks-held.rst>`__
-     - fseq_channel
-     - detailed route trial, trunks held (run 020's global route)
-     - -0.300 / -5.152
-     - +0.203 / +0.045
-     - 0
-     - 0
-     - 22,614 (placed, before routing)
+   * - `017 <017-grant-loop-rework.rst>`__
+     - fseq_top
+     - detailed placement, repaired (early partition views, ideal clock)
+     - -1.68 / -454
+     - +0.001 / 0.000
+     - not routed
+     - not routed
+     - 44,805 (synthesis); 62,242 placed
      - not recorded
    * - `018 <018-top-global-route.rst>`__
      - fseq_top
@@ -172,12 +163,30 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - 67,607 (placed, with buffers)
      - not recorded (76% utilization)
-   * - `017 <017-grant-loop-rework.rst>`__
-     - fseq_top
-     - detailed placement, repaired (early partition views, ideal clock)
-     - -1.68 / -454
-     - +0.001 / 0.000
-     - not routed
-     - not routed
-     - 44,805 (synthesis); 62,242 placed
+   * - `019 <019-trunks-held.rst>`__
+     - fseq_channel
+     - detailed route trial, trunks held (run 020's global route)
+     - -0.300 / -5.152
+     - +0.203 / +0.045
+     - 0
+     - 0
+     - 22,614 (placed, before routing)
      - not recorded
+   * - `020 <020-channel-closed.rst>`__
+     - fseq_channel
+     - GDS, views, two routed ECO rounds, full sign-off
+     - +0.030 / 0
+     - +0.219 / +0.046
+     - 0
+     - 0
+     - 22,668 (placed, with buffers)
+     - 598,664 (placed, 65%)
+   * - `023 <023-top-scheduler-spread.rst>`__
+     - fseq_top
+     - global route stopped (router dropped the trunk rule on 59 nets)
+     - -2.788 / -1,929.9 (clock tree)
+     - +0.069 / +0.051
+     - 1,782 (trial on the placed database, no clock tree)
+     - not routed
+     - 70,765 (after the tree, with buffers)
+     - 5,997,610 (74%, partitions as macros)
