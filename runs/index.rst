@@ -190,3 +190,12 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - 70,765 (after the tree, with buffers)
      - 5,997,610 (74%, partitions as macros)
+   * - `024 <024-top-block-east.rst>`__
+     - fseq_top
+     - global route stopped (router dropped the trunk rule on 152 nets in two passes)
+     - -2.488 / -766.4 (clock tree); -1.404 / -313.3 placed
+     - +0.056 / +0.046
+     - 47 (five-round trial after global placement)
+     - not routed
+     - 71,795 (after the tree, with buffers)
+     - 6,012,835 (74%, partitions as macros)

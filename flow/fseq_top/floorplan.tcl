@@ -142,13 +142,12 @@ set routed_band [expr {$corridor + 2 * $bank_height + $channel_height + $clearan
 set macro_area [expr {4 * ($bank_width + 2 * $macro_halo) * ($bank_height + 2 * $macro_halo) + \
   ($descriptor_width + 2 * $macro_halo) * ($descriptor_height + $macro_halo)}]
 set placed_band [expr {($padded_area / $band_utilization + $macro_area) / $core_width}]
-# Height beyond the routing estimate goes mostly to the channel between the bank rows, whose traffic
-# leaves through its two ends and the gap.
+# Height beyond the routing estimate is shared out by where global routing overflowed
 if {$placed_band > $routed_band} {
   set extra [expr {$placed_band - $routed_band}]
-  set corridor [expr {$corridor + $extra * (1.0 - $channel_share) / 2}]
-  set channel_height [expr {$channel_height + $extra * $channel_share}]
-  set clearance [expr {$clearance + $extra * (1.0 - $channel_share) / 2}]
+  set corridor [expr {$corridor + $extra * [dict get $band_shares corridor]}]
+  set channel_height [expr {$channel_height + $extra * [dict get $band_shares channel]}]
+  set clearance [expr {$clearance + $extra * [dict get $band_shares clearance]}]
 }
 set band [expr {$corridor + 2 * $bank_height + $channel_height + $clearance + $descriptor_height}]
 set core_y1 [expr {$core_y0 + ceil(($partition_top + $band - $core_y0) / $row_height) * $row_height}]

@@ -9,7 +9,9 @@ set ::clock_tree_built 1
 read_constraints
 apply_padding
 
-# The reserved tracks are obstructed since the power grid stage, so that neither router uses them
+# The chip's own wires on the reserved tracks stay clear of ours
+add_reserved_obstructions
+
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $build/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args

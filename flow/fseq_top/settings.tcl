@@ -29,13 +29,15 @@ set descriptor_master RM_IHPSG13_1P_64x64_c2_bm_bist
 # lie within the block's width had to cross the lower banks, against about 340 vertical tracks there.
 # At 240 um about 65 nets were still routed over the east banks (run 018).
 set bank_gap 320.0
-# The band holds the cells at 42% and keeps 40 um clear round each SRAM. At 56% and 20 um the trial
+# The band holds the cells at 40% and keeps 40 um clear round each SRAM. At 56% and 20 um the trial
 # global route left 49,344 overflow, all over the staging block; at 45% and 40 um it left 17,741.
 set macro_halo 40.0
-set band_utilization 0.42
-# Share of the band's height beyond the routing estimate that goes to the channel. With a third, the
-# channel's traffic overflowed where it leaves for the gap (run 018).
-set channel_share 0.45
+set band_utilization 0.40
+# Shares of the band's height beyond the routing estimate. With a third each, the channel overflowed
+# where its traffic leaves for the gap (run 018). With the block flush east, the corridor under it
+# holds the decoder interface's remainder registers and the channel buffers, and there the router
+# gave up the trunk rule (run 024).
+set band_shares {corridor 0.4 channel 0.4 clearance 0.2}
 set register_prefixes {u_csr u_csr_bridge}
 set register_density 0.5
 
@@ -59,7 +61,7 @@ set strap_pitch 13.44
 
 # Placement
 # Utilization counts the partitions as macros, so the floorplan already stands at about 72%.
-# The band's rows hold the cells at about 42%; a target density just above that spreads them over
+# The band's rows hold the cells at about 40%; a target density just above that spreads them over
 # the whole band.
 set place_density 0.50
 set place_setup_margin 0.0
