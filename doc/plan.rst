@@ -187,12 +187,14 @@ must pass around the macros. Each partition has about 280 north-edge nets and th
 and 3 bring about 560 nets into the corridor under the lower banks from its west end, which with
 the 560 bank nets needs about 800 um of band with the halos and the descriptor SRAM.
 
-The band must also hold the top's own cells. With padding they take about 1.31 mm2, and at 42% of
-the band's rows, with 40 um kept clear round every SRAM, they need a band of about 1,320 um, which
-is the larger figure and sets the die at 3,196.80 x 2,613.12 um. The height beyond the routing
-estimate is shared out by where the first global routes overflowed (run 018): 45% goes to the
-channel between the bank rows, whose traffic leaves through its west end and the gap, and the rest
-goes in equal parts to the corridor and to the strip round the descriptor SRAM.
+The band must also hold the top's own cells. With padding they take about 1.31 mm2, and at 40% of
+the band's rows, with 40 um kept clear round every SRAM, they need a band of about 1,370 um, which
+is the larger figure and sets the die at 3,196.80 x 2,662.56 um. The height beyond the routing
+estimate is shared out by where the global routes overflowed: 40% goes to the corridor under the
+lower banks, where the decoder interface's remainder registers and the crossbar's channel buffers
+sit beside the partitions' staging pins (run 024), 40% to the channel between the bank rows, whose
+traffic leaves through its west end and the gap (run 018), and 20% to the strip round the
+descriptor SRAM.
 
 The four staging banks form a 2 x 2 block with a gap of 320 um between the two pairs, pin edges
 facing a central channel that holds the crossbar. The block stands flush with the east core edge,
