@@ -198,7 +198,7 @@ descriptor SRAM.
 
 The four staging banks form a 2 x 2 block with a gap of 320 um between the two pairs, pin edges
 facing a central channel that holds the crossbar. The block stands flush with the east core edge,
-so the band west of it is one open area of about 1,200 x 1,320 um, into which the channel opens.
+so the band west of it is one open area of about 1,200 x 1,370 um, into which the channel opens.
 The scheduler, the host interface and the descriptor queue are placed there, and north to south
 routes pass the block at its west end or through the gap, whose rows are cut so that it holds no
 cells. With the block centred, each wing was about 630 um wide, too narrow for the scheduler, which
