@@ -231,7 +231,16 @@ module fseq_die_sched
   end
 
   // Readiness of the slot written now
-  logic [LEVELS-1:0] new_blocked;
+  // The new die's registers and event bits are picked first and decoded after, so this path does
+  // not wait for the die flags that fan out to the 64 slots. Whether the new die is granted in the
+  // same cycle is a compare with the winner's die, as in every slot.
+  logic [LEVELS-1:0] new_mask;
+  logic [CREDIT_BITS-1:0] new_used;
+  logic new_dequeue;
+  logic new_suspend;
+  logic [1:0] new_event_ceiling;
+  logic [LEVELS-1:0] new_clear;
+  logic new_blocked;
   logic [2:0] new_room;
   logic new_able;
   logic new_kept;
@@ -239,19 +248,22 @@ module fseq_die_sched
   logic new_die_granted;
   logic new_ready;
 
-  always_comb begin
-    new_blocked = '0;
-    new_room = '0;
-    for (int d = 0; d < GLOBAL_DIES; d++) begin
-      new_blocked = new_blocked | ({LEVELS{new_die[d]}} & blocked_kept[d]);
-      new_room = new_room | ({3{new_die[d]}} & room[d]);
-    end
+  assign new_mask = mask_q[new_die_index];
+  assign new_used = used_q[new_die_index];
+  assign new_dequeue = evt_dequeue[new_die_index];
+  assign new_suspend = evt_suspend[new_die_index];
+  assign new_event_ceiling = evt_ceiling[2*new_die_index +: 2];
+  assign new_clear = {LEVELS{new_suspend}} & ({{(LEVELS-1){1'b0}}, 1'b1} << new_event_ceiling);
+  assign new_blocked = |((new_mask & ~new_clear) >> new_level);
+
+  for (genvar k = 0; k < 3; k++) begin : gen_new_room
+    assign new_room[k] = (int'(new_used) + 3 - k <= QUEUE_DEPTH + int'(new_dequeue));
   end
 
-  assign new_able = new_staged & ~new_blocked[new_level];
+  assign new_able = new_staged & ~new_blocked;
   assign new_kept = new_able & (new_room[1] | (new_room[2] & new_host_read));
   assign new_taken = new_able & (new_room[0] | (new_room[1] & new_host_read));
-  assign new_die_granted = |(grant_die & new_die);
+  assign new_die_granted = grant_any & (grant_die_index == new_die_index);
   assign new_ready = new_die_granted ? (new_taken & ~grant_reach[new_level]) : new_kept;
 
   // Highest level, then oldest
