@@ -28,10 +28,10 @@ repair_without_chains placement $chain_length $place_setup_margin $place_repair_
   $max_utilization
 
 # Gates at their largest size that setup repair left on heavy nets get a buffer each, then setup
-# repair runs again, for as long as a round finds any (three rounds at most). Buffer removal is
+# repair runs again, for as long as a round finds any (four rounds at most). Buffer removal is
 # off in these passes, or repair takes the new buffers out again.
 set largest_driver_slew 0.4
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   if {![buffer_largest_drivers $largest_driver_slew sg13g2_buf_8 5000]} {
     break
   }
@@ -39,6 +39,11 @@ for {set round 0} {$round < 3} {incr round} {
   repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns \
     -max_iterations $chain_repair_iterations -max_utilization $max_utilization -skip_buffer_removal -verbose
 }
+
+# The rounds' repair strings new chains of rebuffer cells (19 to 26 buf_1 in a row, 2.2 to 2.5 ns,
+# on the top's worst paths), so they are taken out once more, again keeping the rounds' buffers.
+repair_without_chains placement $chain_length $place_setup_margin $place_repair_tns $chain_repair_iterations \
+  $max_utilization -skip_buffer_removal
 
 repair_timing -hold -hold_margin $place_hold_margin -setup_margin $place_setup_margin \
   -max_utilization $max_utilization -verbose

@@ -40,8 +40,9 @@ proc rebuffer_chains {min_length} {
   return $names
 }
 
-# Takes out the chains and repairs setup again without new buffers
-proc repair_without_chains {parasitics min_length setup_margin repair_tns iterations utilization} {
+# Takes out the chains and repairs setup again without new buffers. Further arguments go to
+# repair_timing.
+proc repair_without_chains {parasitics min_length setup_margin repair_tns iterations utilization args} {
   set names [rebuffer_chains $min_length]
   puts "Buffer chains: [llength $names] rebuffer cells in runs of $min_length or more"
   if {![llength $names]} {
@@ -51,7 +52,7 @@ proc repair_without_chains {parasitics min_length setup_margin repair_tns iterat
   remove_buffers {*}$names
   estimate_parasitics -$parasitics
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_iterations $iterations \
-    -skip_buffering -max_utilization $utilization -verbose
+    -skip_buffering -max_utilization $utilization -verbose {*}$args
 }
 
 # Gates at their largest size left by setup repair
