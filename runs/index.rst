@@ -181,3 +181,12 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - 44,805 (synthesis); 62,242 placed
      - not recorded
+   * - `022 <022-grant-fanout.rst>`__
+     - fseq_top
+     - detailed placement, repaired (run 020 partition views, ideal clock)
+     - -0.458 / -61.2
+     - +0.011 / +0.002
+     - not routed
+     - not routed
+     - 44,831 (synthesis); 62,268 placed
+     - not recorded
