@@ -159,9 +159,8 @@ both, and the grant order is that of the scheduling rules cycle for cycle.
 A slot written in this cycle gets its readiness from the new die's own registers and event bits,
 picked by the new die and decoded after the pick, rather than from the die flags that fan out to
 the 64 slots. Whether the new die is granted in the same cycle is a compare of the winner's die
-with the new one, the same compare that every slot makes. The result goes to the 64 readiness
-muxes behind the intake decode, so this broadcast is the one that the loop cannot avoid, and it
-must stay behind a compare rather than a 16-way selection.
+with the new one, the same compare that every slot makes. The new slot's readiness then reaches
+the readiness muxes of all 64 slots through one broadcast behind that compare.
 
 Each readiness bit feeds every row of the matrix, so it is registered four times, and each copy
 serves 16 rows. Synthesis merges flops that hold the same data, so two of the copies are kept
