@@ -232,8 +232,7 @@ module fseq_die_sched
 
   // Readiness of the slot written now
   // The new die's registers and event bits are picked first and decoded after, so this path does
-  // not wait for the die flags that fan out to the 64 slots. Whether the new die is granted in the
-  // same cycle is a compare with the winner's die, as in every slot.
+  // not wait for the die flags that fan out to the 64 slots.
   logic [LEVELS-1:0] new_mask;
   logic [CREDIT_BITS-1:0] new_used;
   logic new_dequeue;
@@ -245,8 +244,6 @@ module fseq_die_sched
   logic new_able;
   logic new_kept;
   logic new_taken;
-  logic new_die_granted;
-  logic new_ready;
 
   assign new_mask = mask_q[new_die_index];
   assign new_used = used_q[new_die_index];
@@ -263,8 +260,6 @@ module fseq_die_sched
   assign new_able = new_staged & ~new_blocked;
   assign new_kept = new_able & (new_room[1] | (new_room[2] & new_host_read));
   assign new_taken = new_able & (new_room[0] | (new_room[1] & new_host_read));
-  assign new_die_granted = grant_any & (grant_die_index == new_die_index);
-  assign new_ready = new_die_granted ? (new_taken & ~grant_reach[new_level]) : new_kept;
 
   // Highest level, then oldest
   for (genvar i = 0; i < SLOTS; i++) begin : gen_win
@@ -309,17 +304,32 @@ module fseq_die_sched
 
   // Readiness update
   // Each slot compares the granted die with its own. The winner itself drops out with its valid bit.
+  // The slot that new_slot points at also compares it with the new die and checks the new level,
+  // so the intake's readiness is decided in the slot rather than broadcast behind the compare. The
+  // operands are picked by the slot decode without new_valid, which arrives late, and the result is
+  // used only when the slot is written. The die_q leg of that pick never reaches an output, but it
+  // keeps the 64 compares apart, which synthesis would otherwise merge into one.
   for (genvar i = 0; i < SLOTS; i++) begin : gen_ready
     logic die_granted;
     logic ceiling_blocks;
     logic taken_final;
+    logic [DIE_BITS-1:0] intake_die;
+    logic [LEVEL_BITS-1:0] intake_level;
+    logic intake_die_granted;
+    logic intake_ready;
 
     assign die_granted = grant_any & (grant_die_index == die_q[i]);
     assign ceiling_blocks = grant_reach[level_q[i]];
     assign taken_final = ready_taken[i] & ~ceiling_blocks & ~win[i];
-    assign ready_next[i] = write_slot[i] ? new_ready : (die_granted ? taken_final : ready_kept[i]);
-    assign ready_swapped[i] = die_granted ? (write_slot[i] ? new_ready : taken_final) :
-                                            (write_slot[i] ? new_ready : ready_kept[i]);
+
+    assign intake_die = new_slot_hit[i] ? new_die_index : die_q[i];
+    assign intake_level = new_slot_hit[i] ? new_level : level_q[i];
+    assign intake_die_granted = grant_any & (grant_die_index == intake_die);
+    assign intake_ready = intake_die_granted ? (new_taken & ~grant_reach[intake_level]) : new_kept;
+
+    assign ready_next[i] = write_slot[i] ? intake_ready : (die_granted ? taken_final : ready_kept[i]);
+    assign ready_swapped[i] = die_granted ? (write_slot[i] ? intake_ready : taken_final) :
+                                            (write_slot[i] ? intake_ready : ready_kept[i]);
 
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
