@@ -158,9 +158,13 @@ both, and the grant order is that of the scheduling rules cycle for cycle.
 
 A slot written in this cycle gets its readiness from the new die's own registers and event bits,
 picked by the new die and decoded after the pick, rather than from the die flags that fan out to
-the 64 slots. Whether the new die is granted in the same cycle is a compare of the winner's die
-with the new one, the same compare that every slot makes. The new slot's readiness then reaches
-the readiness muxes of all 64 slots through one broadcast behind that compare.
+the 64 slots. Whether the new die is granted in the same cycle is decided in the slot that
+``new_slot`` points at, which makes a second compare of the winner's die, with the new die in place
+of its own, and checks the winner's ceiling against the new level. The operands are picked by the
+slot decode without ``new_valid``, which arrives late, and the result is used only when the slot
+is written. No broadcast then follows the compare. The slot's own die on the other leg of that pick
+never reaches an output, but it keeps the 64 compares apart, which synthesis would otherwise merge
+into one with the broadcast behind it.
 
 Each readiness bit feeds every row of the matrix, so it is registered four times, and each copy
 serves 16 rows. Synthesis merges flops that hold the same data, so two of the copies are kept

@@ -62,8 +62,8 @@ Results
 -------
 
 All rows use the same flow, the partition's views of run 020 and an ideal clock. The committed
-RTL and the first slot-copy form were placed with the committed place stage, the kept RTL with the
-new one. Cell counts are the top's synthesized standard cells and the placed count with buffers.
+RTL and the first slot-copy form were placed with the committed place stage, the two later forms
+with the new one. Cell counts are the top's synthesized standard cells and the placed count with buffers.
 
 ================================================= ================ ================ =================
 Step                                              Top cells        Scheduler alone  Top WNS / TNS
@@ -73,13 +73,15 @@ committed RTL (run 017)                           44,805/62,344    22,183       
 slot copies, intake in the compare (first form)   46,841/64,551    24,564           -1.858 / -876.2
 slot copies, intake behind the compare            48,822/not run   23,900           not placed
 compare for the new die, new slot from raw picks  44,831/62,268    not run          -0.458 / -61.2
+  (committed first), with the new place stage
+same, new die checked in the slot it goes to      46,227/64,118    not run          -0.244 / -13.8
   (kept), with the new place stage
 ================================================= ================ ================ =================
 
 Worst paths by group, read from the placed databases with the same script (ns):
 
 =========================================== ============ =========== ==========
-Group                                       Committed    First form  Kept
+Group                                       Committed    First form  Compare
 =========================================== ============ =========== ==========
 to the readiness flops                      -1.621       -1.310      -0.458
 from the suspend-event registers            -1.562       -1.162      -0.337
@@ -88,7 +90,7 @@ to the host interface                       -0.212       -1.858      +0.011
 failing endpoints                           499          908         296
 =========================================== ============ =========== ==========
 
-The kept RTL with the new place stage reads ``-0.458`` ns, 28 ps short of the ``-0.43`` ns
+The compare with the new place stage reads ``-0.458`` ns, 28 ps short of the ``-0.43`` ns
 target, and TNS falls from -417.7 to -61.2 ns. The rounds buffered 269, 52, 35 and 13 gates, and
 the second chain pass took out 23 rebuffer cells. The worst path is still the intake's check, now
 behind the compare, but the new slot's readiness then crosses five levels of ``sg13g2_buf_16``
@@ -107,7 +109,20 @@ row still has single-size gates at 0.6 to 0.8 ns each (``nand4_1``, ``nor4_2``, 
 The committed RTL was not placed with the new place stage, so the table does not split the gain
 between the RTL and the stage. Run 016 put the placement noise at about 0.5 ns.
 
-Hold at the placed stage stays at or above 0.000 ns at both corners in every row.
+The new slot's broadcast was then taken out as well. The slot that ``new_slot`` points at makes
+a second compare of the winner's die, with the new die in place of its own, and checks the
+winner's ceiling against the new level, so the intake's readiness is decided in that slot and no
+broadcast follows the compare. The operands are picked by the slot decode without ``new_valid``.
+The result is used only when the slot is written, so the slot's own die on the other leg of that
+pick never reaches an output (the mutant check proved one such mutant equivalent), but it keeps the
+64 compares apart, which synthesis would otherwise merge into one with the broadcast behind it. It
+costs 1,396 cells in synthesis and reads ``-0.244`` ns placed (TNS -13.8), which meets the
+``-0.43`` ns target. The worst path is then in the crossbar (``u_xbar.complete_q``), no longer in
+the scheduler. Hold reads -0.001 ns (TNS -0.001) at the slow corner after the place stage's
+hold repair. The place stage's report also lists a slew of 2.53 ns against
+2.51 ns on one crossbar FIFO net.
+
+Hold at the placed stage stays at or above 0.000 ns at both corners in every other row.
 
 Checks
 ------
@@ -119,16 +134,21 @@ Checks
   without ``new_valid``. Grants, ceiling masks, protocol errors and all four readiness copies agreed
   in every cycle, and for the slot-copy forms so did every copy with its die's registers. It covered
   51,988 intakes on the die being granted, 11,537 of them blocked by the granted ceiling. It failed
-  on two mutants of the kept RTL (the dequeue dropped from the new slot's credit, and the event's
+  on two mutants of the compare form (the dequeue dropped from the new slot's credit, and the event's
   clear dropped from its ceiling mask) and on four of the slot-copy forms.
-- ``signoff run signoff/fseq_top.toml --only lock,design,bench,coverage,mutants`` on the kept RTL:
+- ``signoff run signoff/fseq_top.toml --only lock,design,bench,coverage,mutants`` on the RTL
+  committed first:
   all twelve bench runs pass with the same FIGURE lines as before (``bench_sector_cycles=267``,
   ``bench_read_latency_cycles=9``, ``bench_cycles=46912``). Mutants catch 27 of 30 (at least 26)
   and 19 of 20 in the control draw, with the same three survivors outside the scheduler and the
   same control survivor as run 017. Coverage is 98.5% of lines and 97.2% of branches. The first
-  slot-copy form gave the same mutant figures, with 98.5% and 97.3% coverage.
-- ``make xsim`` passes (390 cycles, every control output known).
+  slot-copy form gave the same mutant figures, with 98.5% and 97.3% coverage. On the kept RTL it
+  passes again with 27 of 30 (three proved equivalent, one of them the unused leg of the intake's
+  die pick) and 19 of 20, and 98.5% of lines and 97.3% of branches. The lockstep testbench passes
+  2,000,000 cycles on it and fails on a mutant that drops the new level from the slot's check.
+- ``make xsim`` passes (390 cycles, every control output known) on the RTL committed first. It
+  was not run again on the kept RTL.
 
 Not run: the Murphi models (the grant order and pipeline are unchanged), the clock tree, routing and
 sign-off timing. Top figures rest on the partition's views and are placement estimates with an
-ideal clock. The target of ``-0.43`` ns placed was not reached.
+ideal clock. The placed figures are single runs, and run 016 put the placement noise at about 0.5 ns.

@@ -184,9 +184,9 @@ written by the flow's placement stage and scaled down with ImageMagick.
    * - `022 <022-grant-fanout.rst>`__
      - fseq_top
      - detailed placement, repaired (run 020 partition views, ideal clock)
-     - -0.458 / -61.2
-     - +0.011 / +0.002
+     - -0.244 / -13.8
+     - -0.001 / 0.000
      - not routed
      - not routed
-     - 44,831 (synthesis); 62,268 placed
+     - 46,227 (synthesis); 64,118 placed
      - not recorded
