@@ -80,15 +80,16 @@ same, new die checked in the slot it goes to      46,227/64,118    not run      
 
 Worst paths by group, read from the placed databases with the same script (ns):
 
-=========================================== ============ =========== ==========
-Group                                       Committed    First form  Compare
-=========================================== ============ =========== ==========
-to the readiness flops                      -1.621       -1.310      -0.458
-from the suspend-event registers            -1.562       -1.162      -0.337
-to the die credit counts and masks          -0.081       -1.591      +0.326
-to the host interface                       -0.212       -1.858      +0.011
-failing endpoints                           499          908         296
-=========================================== ============ =========== ==========
+=========================================== ============ =========== ========== ==========
+Group                                       Committed    First form  Compare    In the slot
+=========================================== ============ =========== ========== ==========
+to the readiness flops                      -1.621       -1.310      -0.458     -0.221
+from the suspend-event registers            -1.562       -1.162      -0.337     -0.188
+to the die credit counts and masks          -0.081       -1.591      +0.326     +0.375
+to the host interface                       -0.212       -1.858      +0.011     -0.007
+to the crossbar                             -0.696       -0.453      -0.265     -0.244
+failing endpoints                           499          908         296        167
+=========================================== ============ =========== ========== ==========
 
 The compare with the new place stage reads ``-0.458`` ns, 28 ps short of the ``-0.43`` ns
 target, and TNS falls from -417.7 to -61.2 ns. The rounds buffered 269, 52, 35 and 13 gates, and
@@ -117,8 +118,9 @@ The result is used only when the slot is written, so the slot's own die on the o
 pick never reaches an output (the mutant check proved one such mutant equivalent), but it keeps the
 64 compares apart, which synthesis would otherwise merge into one with the broadcast behind it. It
 costs 1,396 cells in synthesis and reads ``-0.244`` ns placed (TNS -13.8), which meets the
-``-0.43`` ns target. The worst path is then in the crossbar (``u_xbar.complete_q``), no longer in
-the scheduler. Hold reads -0.001 ns (TNS -0.001) at the slow corner after the place stage's
+``-0.43`` ns target. The worst path is then in the crossbar (``u_xbar.complete_q``). The
+scheduler's worst is the loop at ``-0.221`` ns, and the suspend events through the die flags of
+run 017 follow at ``-0.188`` ns. Hold reads -0.001 ns (TNS -0.001) at the slow corner after the place stage's
 hold repair. The place stage's report also lists a slew of 2.53 ns against
 2.51 ns on one crossbar FIFO net.
 
