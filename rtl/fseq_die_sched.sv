@@ -231,28 +231,35 @@ module fseq_die_sched
   end
 
   // Readiness of the slot written now
-  logic [LEVELS-1:0] new_blocked;
+  // The new die's registers and event bits are picked first and decoded after, so this path does
+  // not wait for the die flags that fan out to the 64 slots.
+  logic [LEVELS-1:0] new_mask;
+  logic [CREDIT_BITS-1:0] new_used;
+  logic new_dequeue;
+  logic new_suspend;
+  logic [1:0] new_event_ceiling;
+  logic [LEVELS-1:0] new_clear;
+  logic new_blocked;
   logic [2:0] new_room;
   logic new_able;
   logic new_kept;
   logic new_taken;
-  logic new_die_granted;
-  logic new_ready;
 
-  always_comb begin
-    new_blocked = '0;
-    new_room = '0;
-    for (int d = 0; d < GLOBAL_DIES; d++) begin
-      new_blocked = new_blocked | ({LEVELS{new_die[d]}} & blocked_kept[d]);
-      new_room = new_room | ({3{new_die[d]}} & room[d]);
-    end
+  assign new_mask = mask_q[new_die_index];
+  assign new_used = used_q[new_die_index];
+  assign new_dequeue = evt_dequeue[new_die_index];
+  assign new_suspend = evt_suspend[new_die_index];
+  assign new_event_ceiling = evt_ceiling[2*new_die_index +: 2];
+  assign new_clear = {LEVELS{new_suspend}} & ({{(LEVELS-1){1'b0}}, 1'b1} << new_event_ceiling);
+  assign new_blocked = |((new_mask & ~new_clear) >> new_level);
+
+  for (genvar k = 0; k < 3; k++) begin : gen_new_room
+    assign new_room[k] = (int'(new_used) + 3 - k <= QUEUE_DEPTH + int'(new_dequeue));
   end
 
-  assign new_able = new_staged & ~new_blocked[new_level];
+  assign new_able = new_staged & ~new_blocked;
   assign new_kept = new_able & (new_room[1] | (new_room[2] & new_host_read));
   assign new_taken = new_able & (new_room[0] | (new_room[1] & new_host_read));
-  assign new_die_granted = |(grant_die & new_die);
-  assign new_ready = new_die_granted ? (new_taken & ~grant_reach[new_level]) : new_kept;
 
   // Highest level, then oldest
   for (genvar i = 0; i < SLOTS; i++) begin : gen_win
@@ -297,17 +304,32 @@ module fseq_die_sched
 
   // Readiness update
   // Each slot compares the granted die with its own. The winner itself drops out with its valid bit.
+  // The slot that new_slot points at also compares it with the new die and checks the new level,
+  // so the intake's readiness is decided in the slot rather than broadcast behind the compare. The
+  // operands are picked by the slot decode without new_valid, which arrives late, and the result is
+  // used only when the slot is written. The die_q leg of that pick never reaches an output, but it
+  // keeps the 64 compares apart, which synthesis would otherwise merge into one.
   for (genvar i = 0; i < SLOTS; i++) begin : gen_ready
     logic die_granted;
     logic ceiling_blocks;
     logic taken_final;
+    logic [DIE_BITS-1:0] intake_die;
+    logic [LEVEL_BITS-1:0] intake_level;
+    logic intake_die_granted;
+    logic intake_ready;
 
     assign die_granted = grant_any & (grant_die_index == die_q[i]);
     assign ceiling_blocks = grant_reach[level_q[i]];
     assign taken_final = ready_taken[i] & ~ceiling_blocks & ~win[i];
-    assign ready_next[i] = write_slot[i] ? new_ready : (die_granted ? taken_final : ready_kept[i]);
-    assign ready_swapped[i] = die_granted ? (write_slot[i] ? new_ready : taken_final) :
-                                            (write_slot[i] ? new_ready : ready_kept[i]);
+
+    assign intake_die = new_slot_hit[i] ? new_die_index : die_q[i];
+    assign intake_level = new_slot_hit[i] ? new_level : level_q[i];
+    assign intake_die_granted = grant_any & (grant_die_index == intake_die);
+    assign intake_ready = intake_die_granted ? (new_taken & ~grant_reach[intake_level]) : new_kept;
+
+    assign ready_next[i] = write_slot[i] ? intake_ready : (die_granted ? taken_final : ready_kept[i]);
+    assign ready_swapped[i] = die_granted ? (write_slot[i] ? intake_ready : taken_final) :
+                                            (write_slot[i] ? intake_ready : ready_kept[i]);
 
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -181,6 +181,15 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - 0
      - 22,668 (placed, with buffers)
      - 598,664 (placed, 65%)
+   * - `022 <022-grant-fanout.rst>`__
+     - fseq_top
+     - detailed placement, repaired (run 020 partition views, ideal clock)
+     - -0.244 / -13.8
+     - -0.001 / 0.000
+     - not routed
+     - not routed
+     - 46,227 (synthesis); 64,118 placed
+     - not recorded
    * - `023 <023-top-scheduler-spread.rst>`__
      - fseq_top
      - global route stopped (router dropped the trunk rule on 59 nets)
