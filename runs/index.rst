@@ -208,3 +208,12 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - 71,795 (after the tree, with buffers)
      - 6,012,835 (74%, partitions as macros)
+   * - `025 <025-top-corridor.rst>`__
+     - fseq_top
+     - global route stopped (router dropped the trunk rule on 32 nets)
+     - -2.823 / -1,878.0 (clock tree); -1.546 / -345.0 placed
+     - +0.066 / +0.056
+     - 2 (five-round trial after global placement)
+     - not routed
+     - 70,939 (after the tree, with buffers)
+     - 5,998,465 (73%, partitions as macros)

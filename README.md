@@ -11,35 +11,38 @@ staging crossbar with its four 512x64 banks.
 
 The picture shows the channel partition of run 020 (`runs/index.rst`), 770.40 x 1,233.12 um,
 routed, repaired by two ECO rounds on the routed database and signed off, with its GDS, LEF
-abstract and per-corner Liberty built. The top level is placed with its clock tree, and its
-global route does not converge yet (run 018).
+abstract and per-corner Liberty built. The top level is placed with its clock tree on a floorplan
+that keeps the staging block flush with its east edge. Its global route does not converge yet,
+since the router gives up the trunk rule on 32 clock-tree nets that cross a bank (run 025).
 
 ## Targets and results
 
 Figures come from the runs in `runs/index.rst`. Run 020 is the partition on the flow of commit
-13de60e, signed off with the configuration of 18802e9 (SIGNOFF PASS). Run 018 is the top on the
-RTL of 20012e1 with the flow of dc9f165, and run 017 the scheduler rework of c3bcb37, both on the
-partition's early views. Run 006 is on commit 8953072, run 009 on the flow of 348bc68.
+13de60e, signed off with the configuration of 18802e9 (SIGNOFF PASS). Run 025 is the top on the
+RTL of c3bcb37 with the flow of 5ecf15c, and run 022 the scheduler of a510665 placed with the
+place stage of ffad458, both on run 020's partition views. Run 017 is on c3bcb37 with the
+partition's early views, run 006 on commit 8953072, run 009 on the flow of 348bc68.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.029 ns (sign-off); top -1.68 ns placed with an ideal clock (estimate), -4.02 ns after its clock tree on the RTL before the scheduler rework | 020, 017, 018 |
-| hold slack, slow and fast corners | >= 0 | partition +0.219 / +0.046 ns (sign-off +0.046); top +0.068 / +0.050 ns after its clock tree | 020, 018 |
+| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.029 ns (sign-off); top -0.244 ns placed with an ideal clock on the current RTL (estimate), -2.82 ns after its clock tree on the RTL before it | 020, 022, 025 |
+| placed setup slack, both levels | >= -0.43 ns | partition -0.030 ns; top -0.244 ns (estimate, one placement) | 020, 022 |
+| hold slack, slow and fast corners | >= 0 | partition +0.219 / +0.046 ns (sign-off +0.046); top +0.066 / +0.056 ns after its clock tree | 020, 025 |
 | slew, capacitance, fanout | kit limits | partition 0 over (worst slew 2.497 ns against 2.507); top not routed | 020 |
 | cells, partition | planned 16,000, size limit 48,000 | 17,558 in synthesis (16,199 without buffers and ties), `QUEUE_DEPTH` 3 | 020 |
-| cells, top | planned 16,000, size limit 48,000 | 44,805 in synthesis | 017 |
-| placed cells, all levels | about 80,000 | 4 x 22,668 (partition, final) + 67,607 (top, after its tree) = 158,279 | 020, 018 |
+| cells, top | planned 16,000, size limit 48,000 | 46,227 in synthesis (44,805 on the RTL of run 025) | 022, 025 |
+| placed cells, all levels | about 80,000 | 4 x 22,668 (partition, final) + 70,939 (top, after its tree) = 161,611 | 020, 025 |
 | partition utilization at floorplan | 56% | 56.04% (65% final) | 008, 020 |
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 020 |
 | channels between partitions | <= 25 um | 24.96 um | 009 |
 | detailed-route DRC, partition | 0 | 0 router violations, sign-off drc and lvs pass | 020 |
-| top global route overflow | 0 | 2,432 with the trunk rule taken off; with it kept the router gives it up on 37 nets | 018 |
+| top global route overflow | 0 | not converged: with the trunk rule kept the router gives it up on 32 trunk nets (152 in run 024); 2 in a trial after global placement | 025 |
 | sector cycles at the PHY, worst channel | <= 267 | 267 (bench run; 268 on one seed of a 64-seed sweep) | 006, 020 |
 | host read to its PHY command | <= 10 cycles | 9 | 006, 020 |
 | static IR drop | 1.2% partition, 0.8% top, 2% in all | partition 0.099% (1.18 mV, fed at the top's vias); top not measured | 020 |
 | rule check: reserved tracks, clock trunks, padding | 0, 0, 0 | partition 0, 7,970.2 um, 0 (1,089.4 um in the held-trunk trial); top not routed | 020, 019 |
-| mutants caught | 26 of 30, 14 of 20 | partition 26/30 and 18/20; top 27/30 and 19/20 | 020, 017 |
-| coverage, lines and branches | 90% | partition 97.2% / 95.6%; top 98.5% / 97.2% | 020, CI |
+| mutants caught | 26 of 30, 14 of 20 | partition 26/30 and 18/20; top 27/30 and 19/20 | 020, 022 |
+| coverage, lines and branches | 90% | partition 97.2% / 95.6%; top 98.5% / 97.3% | 020, 022 |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top not run | 020 |
 
 ## Status
@@ -60,21 +63,25 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   the main route (run 019) brings it to 1,089.4 um, all inside neighbouring trunks' pin windows;
   that stage is kept as a patch beside its record until the ECO holds the trunks too and the rest
   is mended. The partition is signed off, but this project rule is not met.
-- The top's setup: with the scheduler's registered readiness (run 017) the top places at -1.68 ns
-  with an ideal clock, against -6.44 ns before, and three more buffering rounds on that database
-  reach -1.32 ns. The target is -0.43 ns placed and 0 after routing. The worst path now runs from
-  a suspend event through each die's kept mask into every slot's selection, through about 3.5 ns
-  of weak fanout buffers. The place stage's new rounds have not been through a full top run, and
-  neither the clock tree nor routing has run on this RTL (run 018 used the RTL before it).
-- The top's global route: 2,432 overflow with the trunk rule off, all over the east bank pair and
-  at the staging block's east end (run 018). The global-route stage stops there, so `make` and
-  `make signoff` stop at the top's global route. Its GDS, timing model and sign-off, the flat
-  timing across the levels and the IR-drop sum are not done.
+- The top's setup: the scheduler's intake check now decides in the slot it writes (run 022), and
+  the top places at -0.244 ns with an ideal clock, which meets the -0.43 ns placement target. The
+  worst paths are now spread over the crossbar, the loop and the suspend events. That RTL has not
+  been through the clock tree or routing yet. On the RTL before it, the clock tree costs about
+  1.1 ns (run 024) to 1.3 ns (run 025), because the place stage repairs setup against an ideal
+  clock and the later stages repair hold only.
+- The top's floorplan and global route (runs 023 to 025). A centred staging block left wings too
+  narrow for the scheduler, which spread round a bank (run 023). With the block flush with the
+  east core edge the scheduler lies in one open area, and the router then gave up the trunk rule
+  on gated-clock trunks in the corridor under the block (run 024). Run 025 has a taller corridor.
+  There the router still gives up the rule on 32 trunk nets, most of them branches of the main
+  register tree that serve registers on both sides of the lower west bank, so the global-route
+  stage stops, and `make` and `make signoff` stop there. The top's GDS, timing model and
+  sign-off, the flat timing across the levels and the IR-drop sum are not done.
 - The workload's sector figure is 268 on one seed of 64 (run 006); the bench's own run passes.
 - The flow's own IR figure for the partition (10.9 / 11.3 mV) is an estimate at the default
   activity and the slow corner (110 mW); sign-off's, with the workload's activity, is the one in
   the table (run 012 explains the difference).
-- RTL freeze is not declared: the scheduler's grant loop still calls for RTL changes. The
+- RTL freeze is not declared, since the top has not been through routing on the current RTL. The
   partition's RTL has not changed since commit 8953072.
 
 ## Building
