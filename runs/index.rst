@@ -181,6 +181,15 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - 0
      - 22,668 (placed, with buffers)
      - 598,664 (placed, 65%)
+   * - `021 <021-channel-trunks-held.rst>`__
+     - fseq_channel
+     - trunk route in passes (trial), stopped unconverged in pass 95; trunk wire off the rule 19.1 um at pass 74
+     - not routed
+     - not routed
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
    * - `022 <022-grant-fanout.rst>`__
      - fseq_top
      - detailed placement, repaired (run 020 partition views, ideal clock)

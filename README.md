@@ -40,7 +40,7 @@ partition's early views, run 006 on commit 8953072, run 009 on the flow of 348bc
 | sector cycles at the PHY, worst channel | <= 267 | 267 (bench run; 268 on one seed of a 64-seed sweep) | 006, 020 |
 | host read to its PHY command | <= 10 cycles | 9 | 006, 020 |
 | static IR drop | 1.2% partition, 0.8% top, 2% in all | partition 0.099% (1.18 mV, fed at the top's vias); top not measured | 020 |
-| rule check: reserved tracks, clock trunks, padding | 0, 0, 0 | partition 0, 7,970.2 um, 0 (1,089.4 um in the held-trunk trial); top not routed | 020, 019 |
+| rule check: reserved tracks, clock trunks, padding | 0, 0, 0 | partition 0, 7,970.2 um, 0 (19.1 um in an unconverged trial); top not routed | 020, 021 |
 | mutants caught | 26 of 30, 14 of 20 | partition 26/30 and 18/20; top 27/30 and 19/20 | 020, 022 |
 | coverage, lines and branches | 90% | partition 97.2% / 95.6%; top 98.5% / 97.3% | 020, 022 |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top not run | 020 |
@@ -60,9 +60,12 @@ Open, each listed in `signoff/pending` where sign-off sees it:
 
 - The partition's clock trunks: 7,970.2 um of trunk wire on Metal2 and Metal3 (647 trunk nets),
   where the rule allows only Metal4 and Metal5. Routing the trunks alone and holding them through
-  the main route (run 019) brings it to 1,089.4 um, all inside neighbouring trunks' pin windows;
-  that stage is kept as a patch beside its record until the ECO holds the trunks too and the rest
-  is mended. The partition is signed off, but this project rule is not met.
+  the main route (run 019) brings it to 1,089.4 um, all inside neighbouring trunks' pin windows.
+  Routing them in passes of trunks whose windows don't touch (run 021) brought it to 19.1 um on
+  8 nets, but the passes did not converge: trunks routed late find their pins boxed in by held
+  Metal4 columns and supply stacks among tightly packed clock buffers. Both trials are kept as
+  patches beside their records, not in the flow. The partition is signed off, but this project
+  rule is not met.
 - The top's setup: the scheduler's intake check now decides in the slot it writes (run 022), and
   the top places at -0.244 ns with an ideal clock, which meets the -0.43 ns placement target. The
   worst paths are now spread over the crossbar, the loop and the suspend events. That RTL has not
