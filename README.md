@@ -19,9 +19,10 @@ since the router gives up the trunk rule on 32 clock-tree nets that cross a bank
 
 Figures come from the runs in `runs/index.rst`. Run 020 is the partition on the flow of commit
 13de60e, signed off with the configuration of 18802e9 (SIGNOFF PASS). Run 025 is the top on the
-RTL of c3bcb37 with the flow of 5ecf15c, and run 022 the scheduler of a510665 placed with the
-place stage of ffad458, both on run 020's partition views. Run 017 is on c3bcb37 with the
-partition's early views, run 006 on commit 8953072, run 009 on the flow of 348bc68.
+RTL of c3bcb37 with the flow of 5ecf15c, and run 022 the scheduler of a510665 placed on the
+floorplan of run 018 with the place stage of ffad458, both on run 020's partition views. Run 017
+is on c3bcb37 with the partition's early views, run 006 on commit 8953072, run 009 on the flow of
+348bc68.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
