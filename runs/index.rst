@@ -226,3 +226,12 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - 70,939 (after the tree, with buffers)
      - 5,998,465 (73%, partitions as macros)
+   * - `026 <026-top-placed-new-scheduler.rst>`__
+     - fseq_top
+     - detailed placement, repaired (run 022's scheduler on run 025's floorplan)
+     - -0.525 / -6.044
+     - -0.001 / 0.000
+     - not routed
+     - not routed
+     - 46,227 (synthesis); 64,342 placed
+     - 5,866,402 (71%, partitions as macros)
