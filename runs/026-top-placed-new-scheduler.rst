@@ -37,7 +37,11 @@ repair costs. The 0.28 ns between this run and run 022 is within the placement n
 Stage                          Setup WNS / TNS (ns)   Hold slow / fast   Cells, util.
 ============================== ====================== ================== ================
 placed and repaired            -0.525 / -6.044        -0.001 / 0.000     64,342, 71%
+clock tree                     -2.783 / -1,451.6      +0.060 / +0.044    72,624
 ============================== ====================== ================== ================
 
-Not run: global routing and everything after it. The clock tree was started after placement and
-had not finished when this record was written.
+After the clock tree the worst path is a clock-gating check, as in run 025: the gate of a
+crossbar channel buffer entry (``u_xbar.gen_channel_out[0].u_buffer.gen_entry[2]``) sees the clock
+at the head of its branch, well before the leaf registers that drive its enable.
+
+Not run: global routing and everything after it.

@@ -228,10 +228,10 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - 5,998,465 (73%, partitions as macros)
    * - `026 <026-top-placed-new-scheduler.rst>`__
      - fseq_top
-     - detailed placement, repaired (run 022's scheduler on run 025's floorplan)
-     - -0.525 / -6.044
-     - -0.001 / 0.000
+     - clock tree (run 022's scheduler on run 025's floorplan)
+     - -2.783 / -1,451.6 (clock tree); -0.525 / -6.044 placed
+     - +0.060 / +0.044
      - not routed
      - not routed
-     - 46,227 (synthesis); 64,342 placed
-     - 5,866,402 (71%, partitions as macros)
+     - 46,227 (synthesis); 64,342 placed; 72,624 after the tree
+     - 5,866,402 (71% placed, partitions as macros)

@@ -27,13 +27,13 @@ flow of 348bc68.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.029 ns (sign-off); top -0.525 ns placed with an ideal clock on the committed tree (estimate), -2.82 ns after its clock tree on the RTL before it | 020, 026, 025 |
+| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.029 ns (sign-off); top -2.78 ns after its clock tree, not routed (estimate) | 020, 026 |
 | placed setup slack, both levels | >= -0.43 ns | partition -0.030 ns; top -0.525 ns on the committed floorplan, -0.244 ns on run 018's (estimates, one placement each) | 020, 026, 022 |
-| hold slack, slow and fast corners | >= 0 | partition +0.219 / +0.046 ns (sign-off +0.046); top +0.066 / +0.056 ns after its clock tree | 020, 025 |
+| hold slack, slow and fast corners | >= 0 | partition +0.219 / +0.046 ns (sign-off +0.046); top +0.060 / +0.044 ns after its clock tree | 020, 026 |
 | slew, capacitance, fanout | kit limits | partition 0 over (worst slew 2.497 ns against 2.507); top not routed | 020 |
 | cells, partition | planned 16,000, size limit 48,000 | 17,558 in synthesis (16,199 without buffers and ties), `QUEUE_DEPTH` 3 | 020 |
 | cells, top | planned 16,000, size limit 48,000 | 46,227 in synthesis (44,805 on the RTL of run 025) | 026, 025 |
-| placed cells, all levels | about 80,000 | 4 x 22,668 (partition, final) + 70,939 (top, after its tree) = 161,611 | 020, 025 |
+| placed cells, all levels | about 80,000 | 4 x 22,668 (partition, final) + 72,624 (top, after its tree) = 163,296 | 020, 026 |
 | partition utilization at floorplan | 56% | 56.04% (65% final) | 008, 020 |
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 020 |
 | channels between partitions | <= 25 um | 24.96 um | 009 |
@@ -72,9 +72,11 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   top then placed at -0.244 ns with an ideal clock on run 018's floorplan, and at -0.525 ns on the
   committed one (run 026, commit c38e97f), against the -0.43 ns placement target. The worst path
   there is the grant loop again, through two single-size gates on long wires, after hold repair
-  cost it 0.15 ns. That RTL has not been through the clock tree or routing yet. On the RTL before
-  it, the clock tree costs about 1.1 ns (run 024) to 1.3 ns (run 025), because the place stage
-  repairs setup against an ideal clock and the later stages repair hold only.
+  cost it 0.15 ns. After the clock tree the top reads -2.78 ns (run 026), and the worst path is
+  then a clock-gating check in the crossbar's channel buffers, whose gates see the clock at the
+  head of their branch, well before the registers that drive their enables. The place stage
+  repairs setup against an ideal clock and the later stages repair hold only, so none of them
+  sees it.
 - The top's floorplan and global route (runs 023 to 025). A centred staging block left wings too
   narrow for the scheduler, which spread round a bank (run 023). With the block flush with the
   east core edge the scheduler lies in one open area, and the router then gave up the trunk rule
