@@ -13,10 +13,12 @@ Result
 
 The five-round trial route after global placement fell from 47 to 2 overflow. The full global
 route with the clock tree still did not converge in 30 rounds, and the router dropped the trunk
-rule on 32 nets, against 152 in run 024, so the stage stops again (``check_soft_ndr``). Only 8 of
-the 32 are gated-clock trunks in the corridor. The rest are trunks of the main register tree and
-of the root, whose buffers stand on both sides of the lower west bank. Their net spans, taken from
-the clock-tree database, run from the corridor into the channel at x = 1,570 to 2,050 um, so the
+rule on 32 nets, against 80 in run 024's first pass, so the stage stops again
+(``check_soft_ndr``). Its second pass, left running to see whether it would converge, dropped the
+rule on 22 more nets (72 in run 024) and was stopped after nine more rounds. Of the first 32, only
+8 are gated-clock trunks in the corridor. The rest are trunks of the main register tree and of the
+root, whose buffers stand on both sides of the lower west bank. Their net spans, taken from the
+clock-tree database, run from the corridor into the channel at x = 1,570 to 2,050 um, so the
 wide wire has to go round the bank on Metal4 and Metal5::
 
     W 6 x 1720-2050 y 1595-2007 clknet_7_77_0_core_clk_regs

@@ -38,7 +38,7 @@ flow of 348bc68.
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 020 |
 | channels between partitions | <= 25 um | 24.96 um | 009 |
 | detailed-route DRC, partition | 0 | 0 router violations, sign-off drc and lvs pass | 020 |
-| top global route overflow | 0 | not converged: with the trunk rule kept the router gives it up on 32 trunk nets (152 in run 024); 2 in a trial after global placement | 025 |
+| top global route overflow | 0 | not converged: with the trunk rule kept the router gives it up on 32 trunk nets in its first 30 rounds (80 in run 024); 2 in a trial after global placement | 025 |
 | sector cycles at the PHY, worst channel | <= 267 | 267 (bench run; 268 on one seed of a 64-seed sweep) | 006, 020 |
 | host read to its PHY command | <= 10 cycles | 9 | 006, 020 |
 | static IR drop | 1.2% partition, 0.8% top, 2% in all | partition 0.099% (1.18 mV, fed at the top's vias); top not measured | 020 |
