@@ -129,8 +129,11 @@ if {$late_repair_iterations > 0} {
 # Hold repair is capped by passes (-max_iterations does not bound it): on run 029's routes it held
 # one scan input at -0.265 ns for 1,000 passes while it kept adding buffers elsewhere, with the hold
 # TNS standing at -1.09 ns
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin \
-  -max_passes $route_hold_passes -max_utilization $max_utilization -verbose
+# 0 passes: no hold repair here, hold is left to the ECO stage on the routed database
+if {$route_hold_passes > 0} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin \
+    -max_passes $route_hold_passes -max_utilization $max_utilization -verbose
+}
 detailed_placement
 tee -variable routing [list global_route -end_incremental -congestion_report_file $build/congestion_repair_markers.rpt]
 set dropped [record_dropped_ndr $routing $build/trunks_without_rule.txt $dropped]

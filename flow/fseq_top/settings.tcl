@@ -123,7 +123,10 @@ set pin_edge_margin 1.0
 # and Metal4 below is mostly blocked, so a wire that comes down to a pin must jog across both.
 set sram_blocked_layers {Metal5}
 set congestion_iterations 30
-set route_hold_passes 400
+# Hold repair on the global routes' parasitics reroutes each touched net and took about two minutes
+# a pass on run 029's routes (ten passes: -0.497 to -0.296 ns, TNS -43.5 to -41.2 ns), so it is left
+# to the ECO stage on the routed database
+set route_hold_passes 0
 # Trunks keep their wide rule through global routing (0: every trunk is routed at the plain width).
 # With the rule kept the router gave it up on 39 nets after 30 rounds and started again, and with
 # 10 rounds a pass on 100 nets over three passes, without converging (run 027), so the top routes
