@@ -41,8 +41,12 @@ remove_macro_obstructions $sram_blocked_layers
 
 report_design_area
 report_cell_count
+# Violations that the router leaves go on to the ECO stage, whose own detailed route starts from them
+# and which stops when any are left after it
+set file [open $build/route_violations.txt w]
+puts $file "violations $violations\nantenna_nets $antenna_nets"
+close $file
 if {$violations > 0 || $antenna_nets > 0} {
-  write_checkpoint route_violations
-  error "detailed routing left $violations violations and $antenna_nets antenna nets"
+  puts "Detailed route: $violations violations and $antenna_nets antenna nets left to the ECO stage"
 }
 write_checkpoint route

@@ -139,6 +139,15 @@ set antenna_rounds 3
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Timing ECO on the routed database, with extracted parasitics. Hold endpoints that repair_timing
+# leaves (RSZ-0064) get one delay cell at the register pin, the first whose slow-corner delay the
+# endpoint's setup slack (ns) covers.
+set eco_setup_margin 0.03
+set eco_hold_margin 0.05
+set eco_setup_iterations 300
+set eco_hold_passes 300
+set hold_delay_cells {sg13g2_dlygate4sd3_1 0.8 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_1 0.2}
+
 # Parasitics and views
 # The extraction rules are nominal. The corners scale their capacitance by the spread that
 # sign-off uses for them.

@@ -65,9 +65,20 @@ $(eval $(call openroad_gui_stage,fseq_top,global_route,flow/fseq_top/global_rout
   flow/common/routing.tcl flow/fseq_top/antenna.tcl flow/fseq_top/pin_grid.tcl flow/fseq_top/repair.tcl))
 $(eval $(call openroad_stage,fseq_top,route,flow/fseq_top/route.tcl,$(fseq_top_BUILD)/global_route.odb \
   flow/common/routing.tcl))
-$(eval $(call openroad_gui_stage,fseq_top,final,flow/fseq_top/final.tcl,$(fseq_top_BUILD)/route.odb \
-  flow/common/extract.tcl))
 fseq_top_CORNERS := $(call setting,$(fseq_top_SETTINGS),view_corners)
+
+# Timing ECO on the routed database with its extracted parasitics, then the final database
+$(eval $(call content_stamp,$(fseq_top_BUILD)/route_parasitics.stamp,$(fseq_top_BUILD)/route.odb \
+  flow/fseq_top/parasitics.tcl flow/common/extract.tcl $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
+$(fseq_top_BUILD)/route.spef: $(fseq_top_BUILD)/route_parasitics.stamp
+	@$(RUN) $(fseq_top_BUILD)/route_parasitics.log env $(fseq_top_ENV) $(OPENROAD) -no_init -exit \
+	  flow/fseq_top/parasitics.tcl
+$(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef): $(fseq_top_BUILD)/route.spef ;
+$(eval $(call openroad_stage,fseq_top,eco,flow/fseq_top/eco.tcl,$(fseq_top_BUILD)/route.odb \
+  $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef) flow/common/routing.tcl flow/common/clock.tcl \
+  flow/fseq_top/pin_grid.tcl))
+$(eval $(call openroad_gui_stage,fseq_top,final,flow/fseq_top/final.tcl,$(fseq_top_BUILD)/eco.odb \
+  flow/common/extract.tcl))
 fseq_top_MODES := $(call setting,$(fseq_top_SETTINGS),view_modes)
 $(fseq_top_BUILD)/final.def $(fseq_top_BUILD)/final.v $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/final_%.spef): \
   $(fseq_top_BUILD)/final.odb ;
@@ -113,6 +124,7 @@ place-fseq_top: $(fseq_top_BUILD)/place.odb
 cts-fseq_top: $(fseq_top_BUILD)/cts.odb
 global_route-fseq_top: $(fseq_top_BUILD)/global_route.odb
 route-fseq_top: $(fseq_top_BUILD)/route.odb
+eco-fseq_top: $(fseq_top_BUILD)/eco.odb
 final-fseq_top: $(fseq_top_BUILD)/final.odb $(fseq_top_BUILD)/final.gds
 views-fseq_top: $(fseq_top_VIEWS)
 clean-fseq_top:
@@ -120,7 +132,7 @@ clean-fseq_top:
 	  $(fseq_top_BUILD)/*.spef $(fseq_top_BUILD)/*.gds $(fseq_top_BUILD)/*.lib $(fseq_top_BUILD)/*.sdc
 
 .PHONY: early-fseq_top early-place-fseq_top synth-fseq_top floorplan-fseq_top pdn-fseq_top global_place-fseq_top place-fseq_top \
-  cts-fseq_top global_route-fseq_top route-fseq_top final-fseq_top views-fseq_top clean-fseq_top
+  cts-fseq_top global_route-fseq_top route-fseq_top eco-fseq_top final-fseq_top views-fseq_top clean-fseq_top
 
 ALL_RESULTS += $(fseq_top_VIEWS)
 CI_TARGETS += synth-fseq_top
