@@ -280,3 +280,12 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - as run 028
      - as run 028
+   * - `033 <033-top-band-height.rst>`__
+     - fseq_top
+     - trial global routes of a taller band (33%) at density 0.40; that placement through its clock tree
+     - -3.376 / -809.0 (global routes, repaired placement, no tree); -0.618 / -27.3 after the tree
+     - +0.065 / -0.036 after the tree
+     - 0 (30 rounds, 12.0 m of wire on 8.8 m of half-perimeter length, 5 rounds to clear)
+     - not routed
+     - as run 028
+     - die 3,196.80 x 2,900.64 um (63.1% at the floorplan)

@@ -29,10 +29,13 @@ set descriptor_master RM_IHPSG13_1P_64x64_c2_bm_bist
 # lie within the block's width had to cross the lower banks, against about 340 vertical tracks there.
 # At 240 um about 65 nets were still routed over the east banks (run 018).
 set bank_gap 320.0
-# The band holds the cells at 40% and keeps 40 um clear round each SRAM. At 56% and 20 um the trial
-# global route left 49,344 overflow, all over the staging block; at 45% and 40 um it left 17,741.
+# The band keeps 40 um clear round each SRAM. At 56% and 20 um the trial global route left 49,344
+# overflow, all over the staging block; at 45% and 40 um it left 17,741. At 40% it converged, but the
+# scheduler packed the area west of the block at the placer's density and the router detoured round
+# it (run 031); at 33% the die is 223 um taller and the west area's routes lost most of their
+# detours (run 033).
 set macro_halo 40.0
-set band_utilization 0.40
+set band_utilization 0.33
 # Shares of the band's height beyond the routing estimate. With a third each, the channel overflowed
 # where its traffic leaves for the gap (run 018). With the block flush east, the corridor under it
 # holds the decoder interface's remainder registers and the channel buffers, and there the router
@@ -60,10 +63,11 @@ set strap_width 0.62
 set strap_pitch 13.44
 
 # Placement
-# Utilization counts the partitions as macros, so the floorplan already stands at about 72%.
-# The band's rows hold the cells at about 40%; a target density just above that spreads them over
-# the whole band.
-set place_density 0.50
+# Utilization counts the partitions as macros, so the floorplan stands at about 63%. The scheduler's
+# tightly connected cells sit at the placer's target density whatever the room round them (run 031),
+# so the target is what sets the west area's wiring density: 0.40 puts the scheduler's bins at about
+# 0.41 after repair, against 0.50 before (run 033).
+set place_density 0.40
 # Options of the global placer's routability mode. The bounding-box estimate left the west area as
 # it was and the router-based one cost a quarter more wire (run 031), so none are set.
 set place_routability {}
