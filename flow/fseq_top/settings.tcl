@@ -79,9 +79,11 @@ set repair_iterations 1000
 # Runs of this many rebuffer cells are taken out before a second, shorter pass
 set chain_length 4
 set chain_repair_iterations 300
-# With propagated clocks an iteration of setup repair takes 15 s on this top, against 1 s before the
-# tree, so global routing repairs hold only (0: no setup pass); the clock tree stage has its own cap
-set late_repair_iterations 0
+# Setup repair on the global routes. With the routes' detours of the 40% band an iteration took 15 s
+# and the stage repaired nothing (0); on the taller band it went past its cap (-max_iterations does
+# not bound it) to about 800 iterations in under 20 minutes, from -1.884 / -672 to -0.952 / -116 ns,
+# and took the reset tree's recovery paths to +0.42 ns (run 034)
+set late_repair_iterations 100
 
 # Clock tree
 # Both clock pins are on the west edge, each with an entry buffer beside it
