@@ -289,3 +289,12 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - as run 028
      - die 3,196.80 x 2,900.64 um (63.1% at the floorplan)
+   * - `034 <034-top-taller-band.rst>`__
+     - fseq_top
+     - global route on the taller band; detailed route reached 0 violations, lost with its machine in the antenna rounds
+     - -0.952 / -116.3 (global routes, repaired); -0.618 / -27.3 after the tree
+     - -0.283 / -0.261 (global routes; hold left to the ECO stage)
+     - 0 (6 rounds, 12.69 m of wire)
+     - lost before the end of the antenna rounds
+     - 75,811 (with buffers)
+     - 6,064,150 (with the partitions, 67%)
