@@ -125,5 +125,14 @@ test-scripts:
 	@! (cd tests/cases/feed_points && $(OPENROAD) -python -exit $(CURDIR)/scripts/partition_feed_points.py top_unfed.def \
 	  $(CURDIR)/$(SCRIPT_TESTS)/feed_unfed.toml --lef partition.lef) > $(SCRIPT_TESTS)/feed_unfed.txt 2>&1
 	@grep -q 'no TopMetal2 to TopMetal1 via of VSS lands on u_channel_2' $(SCRIPT_TESTS)/feed_unfed.txt
+	@$(PYTHON) scripts/check_abstract_match.py tests/cases/abstract_mismatch/early.lef \
+	  tests/cases/abstract_mismatch/early.lef > $(SCRIPT_TESTS)/abstract_same.txt || (cat $(SCRIPT_TESTS)/abstract_same.txt; exit 1)
+	@! $(PYTHON) scripts/check_abstract_match.py tests/cases/abstract_mismatch/early.lef \
+	  tests/cases/abstract_mismatch/final_bad.lef > $(SCRIPT_TESTS)/abstract_bad.txt
+	@grep -v '^#' tests/cases/abstract_mismatch/expected.txt | while read -r item; do \
+	  grep -qF "DIFF $$item" $(SCRIPT_TESTS)/abstract_bad.txt || { echo "MISSED: $$item"; exit 1; }; done
+	@! $(PYTHON) scripts/check_abstract_match.py tests/cases/abstract_mismatch/early.lef \
+	  tests/cases/abstract_mismatch/missing.lef > $(SCRIPT_TESTS)/abstract_missing.txt
+	@grep -q '^ERROR' $(SCRIPT_TESTS)/abstract_missing.txt
 
 .PHONY: signoff test-scripts feed-points

@@ -43,20 +43,22 @@ STAMP_VALUES := --value "$(TOOL_VERSIONS)" --value "$(DONT_USE_CELLS)"
 setting = $(shell sed -n 's/^set $(2) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' $(1))
 
 # One OpenROAD stage of a level, redone when the content of its inputs changes:
-# $(call openroad_stage,LEVEL,STAGE,SCRIPT,INPUTS)
+# $(call openroad_stage,LEVEL,STAGE,SCRIPT,INPUTS[,SUFFIX]). With SUFFIX, the stage takes its
+# environment and kit views from LEVEL_ENV_SUFFIX and LEVEL_KIT_SUFFIX in place of LEVEL_ENV and
+# LEVEL_KIT (the top's stages up to global route run on the partition's early views).
 define openroad_stage
 $(BUILD)/$(1)/$(2).stamp: $(4) FORCE
-	@$$(STAMP) $$@ $(4) $(3) $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_KIT) $$(STAMP_VALUES)
+	@$$(STAMP) $$@ $(4) $(3) $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_KIT$(if $(5),_$(5))) $$(STAMP_VALUES)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
-	@$$(RUN) $(BUILD)/$(1)/$(2).log env $$($(1)_ENV) $$(OPENROAD) -no_init -exit $(3)
+	@$$(RUN) $(BUILD)/$(1)/$(2).log env $$($(1)_ENV$(if $(5),_$(5))) $$(OPENROAD) -no_init -exit $(3)
 endef
 
 # The same for a stage that draws pictures, with the GUI offscreen
 define openroad_gui_stage
 $(BUILD)/$(1)/$(2).stamp: $(4) FORCE
-	@$$(STAMP) $$@ $(4) $(3) $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_KIT) $$(STAMP_VALUES)
+	@$$(STAMP) $$@ $(4) $(3) $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_KIT$(if $(5),_$(5))) $$(STAMP_VALUES)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
-	@$$(RUN) $(BUILD)/$(1)/$(2).log env $$($(1)_ENV) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -gui -exit $(3)
+	@$$(RUN) $(BUILD)/$(1)/$(2).log env $$($(1)_ENV$(if $(5),_$(5))) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -gui -exit $(3)
 endef
 
 # GDS of a routed level: its DEF streamed by the flow's own script with the kit's layer map,

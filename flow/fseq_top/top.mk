@@ -6,14 +6,24 @@ fseq_top_SDC := constraints/fseq_top.sdc
 fseq_top_RTL ?= $(sort $(wildcard rtl/*.sv))
 fseq_top_MACROS := $(call setting,$(fseq_top_SETTINGS),macros)
 
-# The partition's abstract and timing views come from its own flow
+# The partition's abstract and timing views come from its own flow. The top's stages up to its
+# global route run on the early views (the abstract from the partition's placement, Liberty from
+# its clock tree), so that the top is placed while the partition is routed; detailed routing and
+# every later stage run on the final views, once the final abstract is found to have the early
+# one's geometry (abstract_match.txt).
 fseq_top_PARTITION_LEF ?= $(fseq_channel_BUILD)/fseq_channel.lef
 fseq_top_PARTITION_LIB ?= $(fseq_channel_BUILD)/fseq_channel_%s.lib
 fseq_top_PARTITION_LIBS := $(foreach corner,slow fast,$(subst %s,$(corner),$(fseq_top_PARTITION_LIB)))
-fseq_top_KIT := $(KIT_CELL_VIEWS) $(call kit_macro_views,$(fseq_top_MACROS)) flow/fseq_top/views.tcl \
-  $(fseq_top_PARTITION_LEF) $(fseq_top_PARTITION_LIBS)
+fseq_top_EARLY_LEF ?= $(fseq_channel_BUILD)/fseq_channel_place.lef
+fseq_top_EARLY_LIB ?= $(fseq_channel_BUILD)/fseq_channel_cts_%s.lib
+fseq_top_EARLY_LIBS := $(foreach corner,slow fast,$(subst %s,$(corner),$(fseq_top_EARLY_LIB)))
+fseq_top_KIT_COMMON := $(KIT_CELL_VIEWS) $(call kit_macro_views,$(fseq_top_MACROS)) flow/fseq_top/views.tcl
+fseq_top_KIT := $(fseq_top_KIT_COMMON) $(fseq_top_PARTITION_LEF) $(fseq_top_PARTITION_LIBS)
+fseq_top_KIT_EARLY := $(fseq_top_KIT_COMMON) $(fseq_top_EARLY_LEF) $(fseq_top_EARLY_LIBS)
 fseq_top_ENV := LEVEL_SETTINGS=$(fseq_top_SETTINGS) LEVEL_BUILD=$(fseq_top_BUILD) LEVEL_SDC=$(fseq_top_SDC) \
   PARTITION_LEF=$(fseq_top_PARTITION_LEF) PARTITION_LIB=$(fseq_top_PARTITION_LIB)
+fseq_top_ENV_EARLY := LEVEL_SETTINGS=$(fseq_top_SETTINGS) LEVEL_BUILD=$(fseq_top_BUILD) LEVEL_SDC=$(fseq_top_SDC) \
+  PARTITION_LEF=$(fseq_top_EARLY_LEF) PARTITION_LIB=$(fseq_top_EARLY_LIB)
 
 # Synthesis, or a netlist given on the command line (fseq_top_NETLIST=FILE), whose stat.json beside it
 # is reported too
@@ -51,20 +61,30 @@ $(fseq_top_BUILD)/padded_masters.txt: $(fseq_top_BUILD)/padded_masters.stamp
 
 # Physical stages
 $(eval $(call openroad_stage,fseq_top,floorplan,flow/fseq_top/floorplan.tcl,$(fseq_top_BUILD)/synth.v \
-  $(fseq_top_BUILD)/padded_masters.txt $(fseq_top_PARTITION_LEF) $(fseq_top_PARTITION_LIBS) flow/fseq_top/pin_grid.tcl))
-$(eval $(call openroad_stage,fseq_top,pdn,flow/fseq_top/pdn.tcl,$(fseq_top_BUILD)/floorplan.odb flow/common/stacks.tcl))
+  $(fseq_top_BUILD)/padded_masters.txt $(fseq_top_EARLY_LEF) $(fseq_top_EARLY_LIBS) flow/fseq_top/pin_grid.tcl,EARLY))
+$(eval $(call openroad_stage,fseq_top,pdn,flow/fseq_top/pdn.tcl,$(fseq_top_BUILD)/floorplan.odb flow/common/stacks.tcl,EARLY))
 $(eval $(call openroad_stage,fseq_top,global_place,flow/fseq_top/global_place.tcl,$(fseq_top_BUILD)/pdn.odb \
-  $(fseq_top_BUILD)/padded_masters.txt flow/common/scan.tcl))
+  $(fseq_top_BUILD)/padded_masters.txt flow/common/scan.tcl,EARLY))
 $(eval $(call openroad_stage,fseq_top,place,flow/fseq_top/place.tcl,$(fseq_top_BUILD)/global_place.odb \
-  $(fseq_top_BUILD)/padded_masters.txt flow/fseq_top/repair.tcl))
+  $(fseq_top_BUILD)/padded_masters.txt flow/fseq_top/repair.tcl,EARLY))
 
 $(eval $(call openroad_stage,fseq_top,cts,flow/fseq_top/cts.tcl,$(fseq_top_BUILD)/place.odb \
   $(fseq_top_BUILD)/padded_masters.txt flow/common/clock.tcl flow/fseq_top/clock_entry.tcl flow/fseq_top/partition_clock.tcl \
-  flow/fseq_top/repair.tcl))
+  flow/fseq_top/repair.tcl,EARLY))
 $(eval $(call openroad_gui_stage,fseq_top,global_route,flow/fseq_top/global_route.tcl,$(fseq_top_BUILD)/cts.odb \
-  flow/common/routing.tcl flow/fseq_top/antenna.tcl flow/fseq_top/pin_grid.tcl flow/fseq_top/repair.tcl))
+  flow/common/routing.tcl flow/fseq_top/antenna.tcl flow/fseq_top/pin_grid.tcl flow/fseq_top/repair.tcl,EARLY))
+
+# The routed top holds the partition as the early abstract drew it: route only if the final
+# abstract has the same outline, pins and obstructions
+$(eval $(call content_stamp,$(fseq_top_BUILD)/abstract_match.stamp,$(fseq_top_EARLY_LEF) $(fseq_top_PARTITION_LEF) \
+  scripts/check_abstract_match.py))
+$(fseq_top_BUILD)/abstract_match.txt: $(fseq_top_BUILD)/abstract_match.stamp
+	@$(PYTHON) scripts/check_abstract_match.py $(fseq_top_EARLY_LEF) $(fseq_top_PARTITION_LEF) > $@.partial \
+	  || (cat $@.partial; exit 1)
+	@mv $@.partial $@
+	@tail -1 $@
 $(eval $(call openroad_stage,fseq_top,route,flow/fseq_top/route.tcl,$(fseq_top_BUILD)/global_route.odb \
-  flow/common/routing.tcl))
+  $(fseq_top_BUILD)/abstract_match.txt flow/common/routing.tcl))
 fseq_top_CORNERS := $(call setting,$(fseq_top_SETTINGS),view_corners)
 
 # Timing ECO on the routed database with its extracted parasitics, then the final database
