@@ -28,14 +28,16 @@ $(SIGNOFF_OUT)/checkout.status:
 	@echo "signoff: checkout"
 	@$(step_start) { git rev-parse HEAD && git status --porcelain && test -z "$$(git status --porcelain)"; } $(step_end)
 
-# Clean build of both levels, partition and its views first
+# Clean build of both levels: the partition to its views, with the top's stages up to global route
+# beside it on the partition's early views; then the top's route and later stages on the final views
 $(SIGNOFF_OUT)/clean.status: $(SIGNOFF_OUT)/checkout.status
 	@echo "signoff: clean"
 	@$(step_start) $(MAKE) --no-print-directory clean-fseq_channel clean-fseq_top $(step_end)
 
 $(SIGNOFF_OUT)/build-fseq_channel.status: $(SIGNOFF_OUT)/clean.status
 	@echo "signoff: build fseq_channel"
-	@$(call after,clean) $(step_start) $(MAKE) --no-print-directory final-fseq_channel views-fseq_channel $(step_end)
+	@$(call after,clean) $(step_start) $(MAKE) --no-print-directory -j3 final-fseq_channel views-fseq_channel \
+	  global_route-fseq_top $(step_end)
 
 $(SIGNOFF_OUT)/build-fseq_top.status: $(SIGNOFF_OUT)/build-fseq_channel.status
 	@echo "signoff: build fseq_top"
