@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Compare the geometry of two LEF abstracts of one macro.
+"""Compare two LEF abstracts of one macro, and hand on the final one's obstructions.
 
-The top is placed and globally routed on the partition's early abstract and routed on its final
-one. This check passes only if both abstracts give the macro the same class, size, pins (name,
-direction, use, and every port shape with its layer) and obstructions; it prints each difference
-and exits 1 on any, and 2 if a file can't be read or holds no macro.
+The top is placed and globally routed on the partition's early abstract and detail-routed with
+the final one's obstructions added to the macro (the routed partition's wires reach closer to its
+edges than its placement did). This check passes only if both abstracts give the macro the same
+class, size and pins (name, direction, use, and every port shape with its layer); it prints each
+difference and exits 1 on any, and 2 if a file can't be read, holds no macro or has a line it
+can't parse. Obstructions may differ; their differences are counted on NOTE lines, and
+--obstructions FILE writes the final abstract's obstructions, one 'LAYER x1 y1 x2 y2' line each in
+nanometres, for the route stage.
 
-usage: check_abstract_match.py EARLY.lef FINAL.lef [--macro NAME]
+usage: check_abstract_match.py EARLY.lef FINAL.lef [--macro NAME] [--obstructions FILE]
 """
 import argparse
 import re
@@ -92,14 +96,16 @@ def compare(early, final):
             if a[2] != b[2]:
                 differences.append(f'pin {pin}: shapes differ ({sum((a[2] - b[2]).values())} only early, '
                                    f'{sum((b[2] - a[2]).values())} only final)')
-    only_early, only_final = early['obs'] - final['obs'], final['obs'] - early['obs']
-    for shape in sorted(only_early)[:20]:
-        differences.append(f'obstruction only in the early abstract: {shape}')
-    for shape in sorted(only_final)[:20]:
-        differences.append(f'obstruction only in the final abstract: {shape}')
-    if len(only_early) + len(only_final) > 40:
-        differences.append(f'{len(only_early)} + {len(only_final)} obstruction differences in all')
     return differences
+
+
+def obstruction_notes(early, final):
+    only_early, only_final = early['obs'] - final['obs'], final['obs'] - early['obs']
+    notes = [f'obstruction only in the early abstract: {shape}' for shape in sorted(only_early)[:5]]
+    notes += [f'obstruction only in the final abstract: {shape}' for shape in sorted(only_final)[:5]]
+    notes.append(f'{sum(only_early.values())} obstruction shapes only in the early abstract, '
+                 f'{sum(only_final.values())} only in the final one')
+    return notes
 
 
 def main():
@@ -107,6 +113,7 @@ def main():
     parser.add_argument('early')
     parser.add_argument('final')
     parser.add_argument('--macro')
+    parser.add_argument('--obstructions', help="write the final abstract's obstructions here")
     args = parser.parse_args()
     try:
         early = parse(args.early, args.macro)
@@ -117,13 +124,23 @@ def main():
     differences = compare(early, final)
     for line in differences:
         print(f'DIFF {line}')
+    for line in obstruction_notes(early, final):
+        print(f'NOTE {line}')
+    if args.obstructions and not differences:
+        with open(args.obstructions, 'w') as handle:
+            for (layer, kind, coords), count in sorted(final['obs'].items()):
+                if kind != 'RECT':
+                    print(f'ERROR {args.final}: obstruction {kind} on {layer} is not a rectangle')
+                    return 2
+                handle.write(f'{layer} {" ".join(str(v) for v in coords)}\n')
     pins = len(early['pins'])
     obs = sum(early['obs'].values())
     if differences:
         print(f'FAIL abstracts of {early["name"]} differ in {len(differences)} items')
         return 1
     print(f'PASS abstracts of {early["name"]} match: size {early["size"][0] / 1000} x '
-          f'{early["size"][1] / 1000} um, {pins} pins, {obs} obstruction shapes')
+          f'{early["size"][1] / 1000} um, {pins} pins; {obs} obstruction shapes in the early one, '
+          f'{sum(final["obs"].values())} in the final one')
     return 0
 
 

@@ -74,13 +74,13 @@ $(eval $(call openroad_stage,fseq_top,cts,flow/fseq_top/cts.tcl,$(fseq_top_BUILD
 $(eval $(call openroad_gui_stage,fseq_top,global_route,flow/fseq_top/global_route.tcl,$(fseq_top_BUILD)/cts.odb \
   flow/common/routing.tcl flow/fseq_top/antenna.tcl flow/fseq_top/pin_grid.tcl flow/fseq_top/repair.tcl,EARLY))
 
-# The routed top holds the partition as the early abstract drew it: route only if the final
-# abstract has the same outline, pins and obstructions
+# The top is routed on the early abstract's pins: route only if the final abstract has the same
+# outline and pins, and add the final abstract's obstructions to the partition in the route stage
 $(eval $(call content_stamp,$(fseq_top_BUILD)/abstract_match.stamp,$(fseq_top_EARLY_LEF) $(fseq_top_PARTITION_LEF) \
   scripts/check_abstract_match.py))
 $(fseq_top_BUILD)/abstract_match.txt: $(fseq_top_BUILD)/abstract_match.stamp
-	@$(PYTHON) scripts/check_abstract_match.py $(fseq_top_EARLY_LEF) $(fseq_top_PARTITION_LEF) > $@.partial \
-	  || (cat $@.partial; exit 1)
+	@$(PYTHON) scripts/check_abstract_match.py $(fseq_top_EARLY_LEF) $(fseq_top_PARTITION_LEF) \
+	  --obstructions $(fseq_top_BUILD)/partition_obstructions.txt > $@.partial || (cat $@.partial; exit 1)
 	@mv $@.partial $@
 	@tail -1 $@
 $(eval $(call openroad_stage,fseq_top,route,flow/fseq_top/route.tcl,$(fseq_top_BUILD)/global_route.odb \
