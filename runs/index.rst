@@ -298,3 +298,12 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - lost before the end of the antenna rounds
      - 75,811 (with buffers)
      - 6,064,150 (with the partitions, 67%)
+   * - `035 <035-both-levels-from-clean.rst>`__
+     - both
+     - partition rebuilt to sign-off (run 020 again, SIGNOFF PASS); top on the early views to global route, detail-routed on the final views; ECO stage stopped on a script error
+     - partition +0.030 / 0; top -1.087 / -148.5 (global routes), -2.883 / -1,011.6 (routed, extracted, before repair)
+     - partition +0.219 / +0.046; top -0.391 / -0.202 (routed, extracted)
+     - 0 (top, 7 rounds, 12.69 m)
+     - partition 0; top 0 router violations, 4 antenna nets
+     - top 76,074 after global route (with buffers)
+     - top 6,063,739 with the partitions (67%)
