@@ -11,10 +11,11 @@ staging crossbar with its four 512x64 banks.
 
 The picture shows the channel partition of run 020 (`runs/index.rst`), 770.40 x 1,233.12 um,
 routed, repaired by two ECO rounds on the routed database and signed off, with its GDS, LEF
-abstract and per-corner Liberty built. The top level is placed with its clock tree on a floorplan
-that keeps the staging block flush with its east edge, and its global route converges with the
-clock trunks at the plain width (run 029), but with long detours through the congested area west
-of the staging block. It is not detail-routed yet.
+abstract and per-corner Liberty built, and built again from a clean folder with the same figures
+and SIGNOFF PASS (run 035). The top level, on a taller band (runs 033, 034), is placed, clock-tree
+built and globally routed on the partition's early views and detail-routed on its final views with
+0 router violations and 4 nets over the antenna ratio (run 035, commit 00323b5's flow). Its timing
+ECO stage stopped on a script error, so the top has no final database, GDS or sign-off yet.
 
 ## Targets and results
 
@@ -61,6 +62,17 @@ rounds on the routed database (`flow/fseq_channel/eco.tcl`, `eco2.tcl`), signed 
 `signoff run` in every mode and corner (run 020).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
+
+- Run 035 (flow of 00323b5): the top's detailed route reads setup -2.883 ns (TNS -1,011.6 ns) and
+  hold -0.391 / -0.202 ns extracted, before any repair. Its ECO stage (`flow/fseq_top/eco.tcl`)
+  stops at its long-net buffer step, which looks up instance names from a path report with the
+  hierarchy's brackets escaped (`invalid command name "NULL"`). The figures below from runs 028
+  and 029 are older than run 035's; run 035's stages are in its record. The worst setup path at
+  global route is the crossbar's read-slot search into a channel output buffer's clock-gate enable
+  (-1.09 ns, of which 1.55 ns is the gate's early clock), an RTL matter for the freeze.
+- `make signoff` from clean now overlaps the top's placement with the partition's routing, but
+  still takes longer than one working session: about 2.4 h to the top's global route, 1.8 h of
+  detailed route and antenna rounds, then the ECO, views and both sign-off runs (run 035).
 
 - The partition's clock trunks: 7,970.2 um of trunk wire on Metal2 and Metal3 (647 trunk nets),
   where the rule allows only Metal4 and Metal5. Routing the trunks alone and holding them through
