@@ -1,0 +1,25 @@
+036: the crossbar's read-slot search a cycle ahead (patch, not in the design)
+============================================================================
+
+Run 035's worst setup path at global route runs from a program reader's slot register through its
+hold judgment, the bank arbiter and the data switch to the clock-gate enable of a channel write
+buffer's head register (-1.09 ns). The patch beside this record has two steps:
+
+- Each program reader registers its hold judgment a cycle ahead, assuming that it takes a word
+  and the host writer none, so its bank request comes straight from flops. The judgment can only
+  err towards waiting, which costs one cycle when a reader is exactly one word behind the writer.
+  An assertion compares every request with the exact judgment.
+- The channel write buffers read their oldest word from the ring (``HEAD`` 0 in
+  ``fseq_top_fifo``), so that a grant moves only the read pointer and count, and no clock gate
+  waits on the arbiter.
+
+On the top's bench both steps pass all 12 runs with cycle counts equal to the design's (sector
+267, read latency 9, workload 46,912 cycles). Unit synthesis gives 46,967 cells against 46,455.
+OpenSTA on the synthesized netlist with ideal clocks and no wires puts the worst arrival from the
+slot registers at 1.45 ns against 6.04 ns. These figures leave out wires and the gates' early
+clock, and no layout was run.
+
+Not closed: none of the bench's runs lets a program reader catch up with the host writer, so a
+mutant that never holds passes them all. A bench test for that case is needed before the patch
+goes into the design; a scratch test outside the repository exercised it, and it is not kept.
+Coverage, mutants and the four-state run were not run on the patch.
