@@ -30,6 +30,20 @@ proc slew_violations {} {
   return [regexp -all -line {\(VIOLATED\)\s*$} $report]
 }
 
+# Path reports print instance names with their brackets plain or escaped, and the database keeps
+# a flop's bus brackets escaped (reg_retime_q\[0\]$_DFF_PN0_), so each form is tried
+proc find_reported_inst {name} {
+  set block [ord::get_db_block]
+  set plain [string map {\\ ""} $name]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $plain] $plain] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 # Signal nets with a cell pin over the slew or capacitance limit, and the cell pin that drives each
 proc slow_nets {} {
   set block [ord::get_db_block]
@@ -37,7 +51,7 @@ proc slow_nets {} {
   set nets {}
   foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)\s*$} $report] {
     set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set inst [find_reported_inst [string range $name 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
@@ -117,10 +131,16 @@ set long_buffers 0
 tee -quiet -variable paths [list report_checks -path_delay max -scenes slow -slack_max $eco_setup_margin \
   -group_path_count 200 -endpoint_path_count 1 -fields {cap slew} -format full]
 set long_nets {}
+set unresolved 0
 foreach {-> cap slew inst pin} [regexp -all -inline -line \
     {^\s*([\d.]+)\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+ [v^] (\S+)/(\S+) \(sg13g2_\S+\)$} $paths] {
   if {$cap < $long_net_cap || $slew < $long_net_slew} continue
-  set driver [[$block findInst $inst] findITerm $pin]
+  set found [find_reported_inst $inst]
+  if {$found eq "NULL"} {
+    incr unresolved
+    continue
+  }
+  set driver [$found findITerm $pin]
   set master [[$driver getInst] getMaster]
   if {[is_repeater $master] || [[$driver getNet] getSigType] ne "SIGNAL"} continue
   dict set long_nets [[$driver getNet] getName] $driver
@@ -132,7 +152,7 @@ dict for {name driver} $long_nets {
     -buffer_name long_net_buffer -net_name long_net
   incr long_buffers
 }
-puts "ECO: $long_buffers buffers after weak drivers of long nets on failing paths"
+puts "ECO: $long_buffers buffers after weak drivers of long nets on failing paths ($unresolved reported drivers not found in the database)"
 
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
   -max_iterations $eco_setup_iterations -verbose
