@@ -76,8 +76,8 @@
       "+test=resets",
       "+test=registers",
       "+test=errors",
-      "+test=mix +seed=1",
-      "+test=mix +seed=2"
+      "+test=mix +seed=1 +rounds=2",
+      "+test=catchup"
     ],
     "timescale": "1ns/1ps"
   },

@@ -192,6 +192,15 @@ module fseq_tb;
   bit early_write = 1'b0;
   bit hold_through_reset = 1'b0;
 
+  // Host write pacing in bursts of back-to-back words with idle cycles between them, used in place
+  // of wr_gap_percent while wr_burst_max is above 0
+  int wr_burst_min = 0;
+  int wr_burst_max = 0;
+  int wr_idle_min = 0;
+  int wr_idle_max = 0;
+  int wr_burst_left = 0;
+  int wr_idle_left = 0;
+
   // Decoder knobs
   int dec_ready_percent = 100;
   int dec_hold_low = 0;
@@ -307,6 +316,7 @@ module fseq_tb;
   bit slot_job_early [64];
   int slot_submit_generation [64];
   int write_word = 0;
+  longint write_cycle [64][$];
 
   // Host read stream
   int read_word = 0;
@@ -631,6 +641,22 @@ module fseq_tb;
     return plain64(slot_content[slot][int'(d[39:36]) + index / 128].id, index % 128);
   endfunction
 
+  // Whether the host leaves the write stream idle in this cycle
+  function automatic bit write_gap();
+    if (wr_burst_max == 0)
+      return chance(wr_gap_percent);
+    if (wr_idle_left > 0) begin
+      wr_idle_left--;
+      return 1'b1;
+    end
+    if (wr_burst_left == 0)
+      wr_burst_left = rand_range(wr_burst_min, wr_burst_max);
+    wr_burst_left--;
+    if (wr_burst_left == 0)
+      wr_idle_left = rand_range(wr_idle_min, wr_idle_max);
+    return 1'b0;
+  endfunction
+
   function automatic int write_job_words(input int slot);
     bit [63:0] d;
     d = slot_job_desc[slot];
@@ -648,6 +674,9 @@ module fseq_tb;
       if (host_wr_valid && host_wr_ready && core_rst_n) begin
         if (trace_phy && write_word % 128 == 0)
           $display("host_wr cycle %0d slot %0d word %0d", cycle, write_jobs[0], write_word);
+        if (write_word == 0)
+          write_cycle[write_jobs[0]].delete();
+        write_cycle[write_jobs[0]].push_back(cycle);
         write_word++;
         if (write_word == write_job_words(write_jobs[0])) begin
           void'(write_jobs.pop_front());
@@ -655,7 +684,7 @@ module fseq_tb;
         end
       end
       if (!host_wr_valid || host_wr_ready) begin
-        if (write_jobs.size() > 0 && !chance(wr_gap_percent)) begin
+        if (write_jobs.size() > 0 && !write_gap()) begin
           host_wr_valid <= 1'b1;
           host_wr_data <= write_data_word(write_jobs[0], write_word);
         end
@@ -1068,6 +1097,86 @@ module fseq_tb;
     sts_held = host_sts_data;
     tx_pending = core_rst_n && dec_tx_valid && !dec_tx_ready;
     tx_held = {dec_tx_data, dec_tx_tag, dec_tx_last};
+  end
+
+  // Program data at the PHY against the cycles in which the host wrote them. A data word sent before
+  // its host word was accepted can only have been read from staging ahead of the host writer.
+  //
+  // The channel starts a program sector at the PHY once it holds the whole sector, and staging hands
+  // it at most a word a cycle. A sector that starts less than 128 cycles after the host's last word
+  // of it was therefore read from staging while the host was still writing it. One that starts
+  // within CAUGHT_CYCLES had its last word read right behind the host's, and counts as caught up.
+  localparam int CAUGHT_CYCLES = 64;
+  bit watch_program_data = 1'b0;
+  int watch_slot [4] = '{-1, -1, -1, -1};
+  bit watch_address [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int watch_words [4] = '{0, 0, 0, 0};
+  int watch_sectors = 0;
+  int watch_caught [4] = '{0, 0, 0, 0};
+  longint watch_caught_cycles = 0;
+
+  function automatic int program_slot(input int die, input bit [19:0] row);
+    for (int s = 0; s < slot_total; s++)
+      if (slot_active[s] && slot_desc[s][7:6] == OPC_PROGRAM && desc_die(slot_desc[s]) == die &&
+          slot_desc[s][35:16] == row)
+        return s;
+    return -1;
+  endfunction
+
+  function automatic void watch_word(input int channel, input int die, input bit [1:0] kind, input bit [31:0] data);
+    int slot;
+    int sector;
+    int inner;
+    int index;
+    longint after_last;
+    slot = watch_slot[channel];
+    if (kind == 2'd0) begin
+      watch_address[channel] = data[7:0] == 8'h80;
+      watch_slot[channel] = -1;
+    end
+    else if (kind == 2'd1 && watch_address[channel]) begin
+      watch_address[channel] = 1'b0;
+      watch_slot[channel] = program_slot(channel * 4 + die, data[19:0]);
+      watch_words[channel] = 0;
+      if (watch_slot[channel] < 0)
+        fail($sformatf("bench: ch%0d programs die %0d row %05h, which no active program names", channel, die,
+                       data[19:0]));
+    end
+    else if (kind == 2'd2 && slot >= 0) begin
+      sector = watch_words[channel] / 267;
+      inner = watch_words[channel] % 267;
+      watch_words[channel]++;
+      if (inner >= 256)
+        return;
+      index = sector * 128 + inner / 2;
+      if (index >= write_cycle[slot].size()) begin
+        fail($sformatf("ch%0d: data word %0d of sector %0d of %s left at the PHY before the host wrote it (%0d of its words written)",
+                       channel, inner, int'(slot_desc[slot][39:36]) + sector, desc_name(slot_desc[slot]),
+                       write_cycle[slot].size() - sector * 128));
+        return;
+      end
+      if (inner == 0 && write_cycle[slot].size() >= (sector + 1) * 128) begin
+        watch_sectors++;
+        after_last = cycle - write_cycle[slot][sector * 128 + 127];
+        if (after_last <= CAUGHT_CYCLES) begin
+          watch_caught[channel]++;
+          watch_caught_cycles += after_last;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (watch_program_data && core_rst_n)
+      for (int c = 0; c < channel_total; c++)
+        if (phy_tx_valid[c] && phy_tx_ready[c]) begin
+          int die;
+          die = 0;
+          for (int d = 0; d < 4; d++)
+            if (!phy_ce_n[c][d])
+              die = d;
+          watch_word(c, die, phy_tx_kind[c], phy_tx_data[c]);
+        end
   end
 
   // Watchdog, and an early end once the errors have said enough
@@ -2733,8 +2842,92 @@ module fseq_tb;
     wait_quiet(10000, "die 1 present again");
   endtask
 
+  // Program readers catching up with the host writer. Each program's data come slower on average
+  // than a channel takes them, so after a few sectors the channel reads every word soon after the
+  // host has written it. Single words with idle cycles between them keep the reader at the writer's
+  // word, and bursts at full rate let it follow one word behind. A word read before the host wrote
+  // it brings stale staging data, which the die's data check and the read back find.
+  typedef struct {
+    int die;
+    int first;
+    int count;
+    int burst_min;
+    int burst_max;
+    int idle_min;
+    int idle_max;
+  } pace_t;
+
+  task automatic catchup_program(input pace_t pace, output int slot, output bit [19:0] row);
+    wr_burst_min = pace.burst_min;
+    wr_burst_max = pace.burst_max;
+    wr_idle_min = pace.idle_min;
+    wr_idle_max = pace.idle_max;
+    wr_burst_left = 0;
+    wr_idle_left = 0;
+    row = next_fresh_row(pace.die);
+    op_program(pace.die, row, pace.first, pace.count, rand_range(0, 3), 0, chance(50), slot);
+    while (cmd_queue.size() != 0 || write_jobs.size() != 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_catchup();
+    pace_t paces [8];
+    int slots [8];
+    bit [19:0] rows [8];
+    int slot;
+    int caught;
+    watchdog_cycles = 60000;
+    t_program = 400;
+    preload_factory(1, 0, 0);
+    watch_program_data = 1'b1;
+
+    // Two programs a channel, each slower on average than its channel takes the data
+    paces[0] = '{die: 1, first: 0, count: 5, burst_min: 1, burst_max: 1, idle_min: 2, idle_max: 2};
+    paces[1] = '{die: 6, first: 2, count: 5, burst_min: 8, burst_max: 32, idle_min: 24, idle_max: 64};
+    paces[2] = '{die: 11, first: 0, count: 5, burst_min: 1, burst_max: 4, idle_min: 2, idle_max: 8};
+    paces[3] = '{die: 12, first: 9, count: 6, burst_min: 2, burst_max: 3, idle_min: 3, idle_max: 6};
+    paces[4] = '{die: 2, first: 13, count: 1, burst_min: 1, burst_max: 1, idle_min: 4, idle_max: 12};
+    paces[5] = '{die: 7, first: 4, count: 6, burst_min: 1, burst_max: 3, idle_min: 2, idle_max: 5};
+    paces[6] = '{die: 8, first: 0, count: 15, burst_min: 2, burst_max: 5, idle_min: 3, idle_max: 9};
+    paces[7] = '{die: 15, first: 4, count: 7, burst_min: 16, burst_max: 48, idle_min: 40, idle_max: 100};
+
+    // The third program shares the banks with reads on the other channels
+    for (int i = 0; i < 8; i++) begin
+      if (i == 2)
+        for (int c = 0; c < channel_total; c++)
+          if (c != 2)
+            op_read(c * 4 + 3, 20'h00100, 0, 3, 1, 1'b0, slot);
+      catchup_program(paces[i], slots[i], rows[i]);
+    end
+    wr_burst_max = 0;
+    wait_quiet(40000, "programs with slow host data");
+    watch_program_data = 1'b0;
+
+    // Every programmed sector read back
+    for (int i = 0; i < 8; i++)
+      op_read(paces[i].die, rows[i], paces[i].first, paces[i].count, rand_range(0, 3), 1'b0, slot);
+    wait_quiet(40000, "read back of the programs");
+
+    // The run proves nothing unless the channels did catch up
+    caught = 0;
+    for (int c = 0; c < channel_total; c++) begin
+      caught += watch_caught[c];
+      if (watch_caught[c] < 3)
+        fail($sformatf("bench: only %0d program sectors of channel %0d caught up with the host's data", watch_caught[c],
+                       c));
+    end
+    $display("catchup: %0d of %0d program sectors started at the PHY within %0d cycles of the host's last word (%0d, %0d, %0d and %0d on channels 0 to 3), %0.2f cycles on average",
+             caught, watch_sectors, CAUGHT_CYCLES, watch_caught[0], watch_caught[1], watch_caught[2], watch_caught[3],
+             caught > 0 ? real'(watch_caught_cycles) / real'(caught) : 0.0);
+  endtask
+
+  // Random traffic. With +rounds=N one run holds N rounds, the later ones drawn from seed + 1 on,
+  // and the decoder returns in order on odd seeds and out of order on even ones.
   task automatic test_mix();
-    watchdog_cycles = 50000;
+    int rounds;
+    rounds = 1;
+    void'($value$plusargs("rounds=%d", rounds));
+    watchdog_cycles = 50000 * rounds;
     preload_factory(4, 10, 30);
     cmd_gap_percent = 10;
     wr_gap_percent = 10;
@@ -2743,10 +2936,14 @@ module fseq_tb;
     dec_ready_percent = 80;
     dec_latency_min = 2;
     dec_latency_max = 60;
-    dec_reorder = (seed % 2) == 0;
     traffic_outstanding_limit = 14;
-    random_traffic(30, 16'hFFFF, 12);
-    wait_quiet(80000, "mix");
+    for (int r = 0; r < rounds; r++) begin
+      if (r > 0)
+        rng_seed(seed + r);
+      dec_reorder = ((seed + r) % 2) == 0;
+      random_traffic(30, 16'hFFFF, 12);
+      wait_quiet(80000, $sformatf("mix round %0d", r));
+    end
   endtask
 
 
@@ -2823,6 +3020,7 @@ module fseq_tb;
       "registers": test_registers();
       "errors": test_errors();
       "mix": test_mix();
+      "catchup": test_catchup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
