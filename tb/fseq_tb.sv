@@ -200,6 +200,7 @@ module fseq_tb;
   int wr_idle_max = 0;
   int wr_burst_left = 0;
   int wr_idle_left = 0;
+  longint unsigned wr_pace_draws = 0;
 
   // Decoder knobs
   int dec_ready_percent = 100;
@@ -641,6 +642,15 @@ module fseq_tb;
     return plain64(slot_content[slot][int'(d[39:36]) + index / 128].id, index % 128);
   endfunction
 
+  // Burst and idle lengths come from a sequence of their own, so that the host's word times do not
+  // depend on how the design has used the bench's random numbers
+  function automatic int pace_range(input int low, input int high);
+    bit [63:0] x;
+    wr_pace_draws++;
+    x = mix64(64'(wr_pace_draws) ^ 64'h0000_5ACE_0000_0000);
+    return low + int'(x[31:0] % 32'(high - low + 1));
+  endfunction
+
   // Whether the host leaves the write stream idle in this cycle
   function automatic bit write_gap();
     if (wr_burst_max == 0)
@@ -650,10 +660,10 @@ module fseq_tb;
       return 1'b1;
     end
     if (wr_burst_left == 0)
-      wr_burst_left = rand_range(wr_burst_min, wr_burst_max);
+      wr_burst_left = pace_range(wr_burst_min, wr_burst_max);
     wr_burst_left--;
     if (wr_burst_left == 0)
-      wr_idle_left = rand_range(wr_idle_min, wr_idle_max);
+      wr_idle_left = pace_range(wr_idle_min, wr_idle_max);
     return 1'b0;
   endfunction
 
@@ -1114,6 +1124,9 @@ module fseq_tb;
   int watch_sectors = 0;
   int watch_caught [4] = '{0, 0, 0, 0};
   longint watch_caught_cycles = 0;
+  int slot_caught [64];
+  longint slot_caught_cycles [64];
+  longint slot_last_after [64];
 
   function automatic int program_slot(input int die, input bit [19:0] row);
     for (int s = 0; s < slot_total; s++)
@@ -1158,9 +1171,12 @@ module fseq_tb;
       if (inner == 0 && write_cycle[slot].size() >= (sector + 1) * 128) begin
         watch_sectors++;
         after_last = cycle - write_cycle[slot][sector * 128 + 127];
+        slot_last_after[slot] = after_last;
         if (after_last <= CAUGHT_CYCLES) begin
           watch_caught[channel]++;
           watch_caught_cycles += after_last;
+          slot_caught[slot]++;
+          slot_caught_cycles[slot] += after_last;
         end
       end
     end
@@ -2857,7 +2873,8 @@ module fseq_tb;
     int idle_max;
   } pace_t;
 
-  task automatic catchup_program(input pace_t pace, output int slot, output bit [19:0] row);
+  task automatic catchup_program(input pace_t pace, input int level, input bit background, output int slot,
+                                 output bit [19:0] row);
     wr_burst_min = pace.burst_min;
     wr_burst_max = pace.burst_max;
     wr_idle_min = pace.idle_min;
@@ -2865,7 +2882,10 @@ module fseq_tb;
     wr_burst_left = 0;
     wr_idle_left = 0;
     row = next_fresh_row(pace.die);
-    op_program(pace.die, row, pace.first, pace.count, rand_range(0, 3), 0, chance(50), slot);
+    op_program(pace.die, row, pace.first, pace.count, level, 0, background, slot);
+    slot_caught[slot] = 0;
+    slot_caught_cycles[slot] = 0;
+    slot_last_after[slot] = -1;
     while (cmd_queue.size() != 0 || write_jobs.size() != 0)
       @(posedge core_clk);
   endtask
@@ -2897,11 +2917,15 @@ module fseq_tb;
         for (int c = 0; c < channel_total; c++)
           if (c != 2)
             op_read(c * 4 + 3, 20'h00100, 0, 3, 1, 1'b0, slot);
-      catchup_program(paces[i], slots[i], rows[i]);
+      catchup_program(paces[i], i % 4, i % 3 == 1, slots[i], rows[i]);
     end
     wr_burst_max = 0;
     wait_quiet(40000, "programs with slow host data");
     watch_program_data = 1'b0;
+    for (int i = 0; i < 8; i++)
+      $display("catchup: die %0d, %0d sectors: %0d caught up, %0d cycles from the host's last word to the PHY over them, %0d for the last sector",
+               paces[i].die, paces[i].count + 1, slot_caught[slots[i]], slot_caught_cycles[slots[i]],
+               slot_last_after[slots[i]]);
 
     // Every programmed sector read back
     for (int i = 0; i < 8; i++)
