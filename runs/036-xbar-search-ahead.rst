@@ -7,7 +7,10 @@ buffer's head register (-1.09 ns). The patch beside this record has two steps:
 
 - Each program reader registers its hold judgment a cycle ahead, assuming that it takes a word
   and the host writer none, so its bank request comes straight from flops. The judgment can only
-  err towards waiting, which costs one cycle when a reader is exactly one word behind the writer.
+  err towards waiting. The bench's catchup run, added afterwards, measures what that costs: a reader
+  that has caught up takes a word only once the writer has written the next one, so a program
+  sector whose host data come slowly starts at the PHY 2 to 3 cycles later (935 against 843 cycles
+  over the run's 39 caught-up sectors, 32,523 cycles for the run against 32,510).
   An assertion compares every request with the exact judgment.
 - The channel write buffers read their oldest word from the ring (``HEAD`` 0 in
   ``fseq_top_fifo``), so that a grant moves only the read pointer and count, and no clock gate
@@ -19,7 +22,9 @@ OpenSTA on the synthesized netlist with ideal clocks and no wires puts the worst
 slot registers at 1.45 ns against 6.04 ns. These figures leave out wires and the gates' early
 clock, and no layout was run.
 
-Not closed: none of the bench's runs lets a program reader catch up with the host writer, so a
-mutant that never holds passes them all. A bench test for that case is needed before the patch
-goes into the design; a scratch test outside the repository exercised it, and it is not kept.
-Coverage, mutants and the four-state run were not run on the patch.
+The bench's first twelve runs never let a program reader catch up with the host writer, so a
+mutant whose reader never holds passed them all. The catchup run closes that gap: with the patch it
+passes, and with the patch's reader made never to hold (``hold`` tied to 0) the patch's own
+assertion fires first, and with assertions left out of the build the run fails on its data check
+at cycle 2,488, as it does on the design without the patch. Coverage, mutants and the four-state
+run were not run on the patch.
