@@ -31,6 +31,7 @@ KLAYOUT ?= klayout
 # A Python with the klayout module, for pictures
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+kit_macro_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef))
 kit_macro_gds = $(firstword $(wildcard $(PLATFORM_DIR)/gds/$(1).gds $(SRAM_DIR)/gds/$(1).gds))
 
 # Tool versions and the dont-use list enter every stamp

@@ -106,7 +106,7 @@ $(fseq_top_BUILD)/final.def $(fseq_top_BUILD)/final.v $(fseq_top_CORNERS:%=$(fse
 # GDS: the routed DEF with the cells', the SRAMs' and the partition's layouts
 fseq_top_PARTITION_GDS ?= $(fseq_channel_BUILD)/final.gds
 $(eval $(call stream_gds,fseq_top,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_CELL_LEF) \
-  $(filter %.lef,$(call kit_macro_views,$(fseq_top_MACROS))) $(fseq_top_PARTITION_LEF),$(KIT_CELL_GDS) \
+  $(foreach macro,$(fseq_top_MACROS),$(call kit_macro_lef,$(macro))) $(fseq_top_PARTITION_LEF),$(KIT_CELL_GDS) \
   $(foreach macro,$(fseq_top_MACROS),$(call kit_macro_gds,$(macro))) $(fseq_top_PARTITION_GDS)))
 
 # Timing model, one corner a session, and the constraints of each mode for the chip
