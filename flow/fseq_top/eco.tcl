@@ -22,6 +22,11 @@ read_constraints
 apply_padding
 write_slack_summary $build/${eco_to}_before_slack.txt
 
+# The repairs size a new or changed net without its wire (EST-0027), so they chose buf_1 and
+# buf_2 for fanout splits that the reroute then gave 0.2 to 0.5 pF (2.3 ns, run 037). Buffers the
+# ECO adds start at buf_4.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
 proc worst_slack_ns {corner side} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9}]
 }
@@ -80,6 +85,7 @@ if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && $sle
     && $route_violations == 0 && $route_antennas == 0} {
   puts "ECO: nothing to repair"
   write_checkpoint $eco_to
+  file copy -force $build/${eco_from}_violations.txt $build/${eco_to}_violations.txt
   exit
 }
 
@@ -269,3 +275,6 @@ if {$violations > 0 || $antenna_nets > 0} {
   error "the ECO's routing left $violations violations and $antenna_nets antenna nets"
 }
 write_checkpoint $eco_to
+set file [open $build/${eco_to}_violations.txt w]
+puts $file "violations $violations antenna_nets $antenna_nets"
+close $file

@@ -97,7 +97,16 @@ $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef): $(fseq_top_BUILD)/route.sp
 $(eval $(call openroad_stage,fseq_top,eco,flow/fseq_top/eco.tcl,$(fseq_top_BUILD)/route.odb \
   $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef) flow/common/routing.tcl flow/common/clock.tcl \
   flow/fseq_top/pin_grid.tcl))
-$(eval $(call openroad_gui_stage,fseq_top,final,flow/fseq_top/final.tcl,$(fseq_top_BUILD)/eco.odb \
+$(eval $(call content_stamp,$(fseq_top_BUILD)/eco_parasitics.stamp,$(fseq_top_BUILD)/eco.odb \
+  flow/fseq_top/parasitics.tcl flow/common/extract.tcl $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
+$(fseq_top_BUILD)/eco.spef: $(fseq_top_BUILD)/eco_parasitics.stamp
+	@$(RUN) $(fseq_top_BUILD)/eco_parasitics.log env $(fseq_top_ENV) PARASITICS_STAGE=eco $(OPENROAD) -no_init -exit \
+	  flow/fseq_top/parasitics.tcl
+$(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef): $(fseq_top_BUILD)/eco.spef ;
+$(eval $(call openroad_stage,fseq_top,eco2,flow/fseq_top/eco2.tcl,$(fseq_top_BUILD)/eco.odb \
+  $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef) flow/fseq_top/eco.tcl flow/common/routing.tcl flow/common/clock.tcl \
+  flow/fseq_top/pin_grid.tcl))
+$(eval $(call openroad_gui_stage,fseq_top,final,flow/fseq_top/final.tcl,$(fseq_top_BUILD)/eco2.odb \
   flow/common/extract.tcl))
 fseq_top_MODES := $(call setting,$(fseq_top_SETTINGS),view_modes)
 $(fseq_top_BUILD)/final.def $(fseq_top_BUILD)/final.v $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/final_%.spef): \
@@ -144,7 +153,7 @@ place-fseq_top: $(fseq_top_BUILD)/place.odb
 cts-fseq_top: $(fseq_top_BUILD)/cts.odb
 global_route-fseq_top: $(fseq_top_BUILD)/global_route.odb
 route-fseq_top: $(fseq_top_BUILD)/route.odb
-eco-fseq_top: $(fseq_top_BUILD)/eco.odb
+eco-fseq_top: $(fseq_top_BUILD)/eco2.odb
 final-fseq_top: $(fseq_top_BUILD)/final.odb $(fseq_top_BUILD)/final.gds
 views-fseq_top: $(fseq_top_VIEWS)
 clean-fseq_top:

@@ -1,0 +1,4 @@
+# fseq_top second timing ECO round, on the first round's routed database
+set eco_from eco
+set eco_to eco2
+source flow/fseq_top/eco.tcl
