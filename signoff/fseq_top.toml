@@ -45,8 +45,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the power grid and the eight chains are stitched after global placement"
 
-# The register port's request and acknowledge cross between reg_clk and core_clk
+# Register port crossing: a four-phase handshake between reg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["csr_req"]
-reason = "four-phase request from the reg_clk side, two-flop synchronizer into core_clk"
+from = ["u_csr_bridge.request_q", "u_csr_bridge.acknowledge_q"]
+reason = "the request, registered on reg_clk, and the acknowledge, registered on core_clk, each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["csr_addr", "csr_wdata", "csr_write"]
+reason = "the requester holds address, write select and data from request to acknowledge; core_clk registers take them only under access_valid, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bridge.read_word_q"]
+reason = "the read word is held on core_clk while the acknowledge is high; reg_clk captures it only once the synchronized acknowledge is seen"
+
+# Resets: asserted asynchronously, released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_retime_q", "u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n"]
+reason = "core reset, asynchronous assertion and synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["reg_retime_q", "u_reg_reset_sync.first_stage", "u_reg_reset_sync.sync_rst_n"]
+reason = "register port reset, asynchronous assertion and synchronized release"
