@@ -39,11 +39,22 @@ lef = "$partition/fseq_channel.lef"
 gds = "$partition/final.gds"
 lib = { slow = "$partition/fseq_channel_slow.lib", typical = "$partition/fseq_channel_typ.lib", fast = "$partition/fseq_channel_fast.lib" }
 
+# Ports that the interface specification leaves without a function
+[[allow]]
+what = "constant_output"
+names = ["host_sts_data[11]", "host_sts_data[12]", "host_sts_data[13]", "host_sts_data[14]", "host_sts_data[15]", "host_sts_data[48]", "host_sts_data[49]", "host_sts_data[50]", "host_sts_data[51]", "host_sts_data[52]", "host_sts_data[53]", "host_sts_data[54]", "host_sts_data[55]", "host_sts_data[56]", "host_sts_data[57]", "host_sts_data[58]", "host_sts_data[59]", "host_sts_data[60]", "host_sts_data[61]", "host_sts_data[62]", "host_sts_data[63]"]
+reason = "status word bits 15:11 and 63:48 have no field and are sent as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no writable register is wider than 16 bits, so write data bits 31:16 are ignored"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_channel_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in before the power grid and the eight chains are stitched after global placement"
+reason = "scan flops are swapped in before the power grid and the eight chains are stitched after global placement; the stitching also drives the partitions' scan inputs, which the partition's own equiv check proves unread while its scan_en, the top's, is low"
 
 # Register port crossing: a four-phase handshake between reg_clk and core_clk
 [[crossing]]
