@@ -4,7 +4,7 @@ source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/common/extract.tcl
 source flow/fseq_top/views.tcl
-open_top_checkpoint eco2
+open_top_checkpoint handoff
 set block [ord::get_db_block]
 
 global_connect

@@ -106,7 +106,13 @@ $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef): $(fseq_top_BUILD)/eco.spef ;
 $(eval $(call openroad_stage,fseq_top,eco2,flow/fseq_top/eco2.tcl,$(fseq_top_BUILD)/eco.odb \
   $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef) flow/fseq_top/eco.tcl flow/common/routing.tcl flow/common/clock.tcl \
   flow/fseq_top/pin_grid.tcl))
-$(eval $(call openroad_gui_stage,fseq_top,final,flow/fseq_top/final.tcl,$(fseq_top_BUILD)/eco2.odb \
+$(eval $(call content_stamp,$(fseq_top_BUILD)/eco2_def.stamp,$(fseq_top_BUILD)/eco2.odb flow/fseq_top/handoff.tcl \
+  $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
+$(fseq_top_BUILD)/eco2.def: $(fseq_top_BUILD)/eco2_def.stamp
+	@$(RUN) $(fseq_top_BUILD)/eco2_def.log env $(fseq_top_ENV) HANDOFF_PART=write $(OPENROAD) -no_init -exit \
+	  flow/fseq_top/handoff.tcl
+$(eval $(call openroad_stage,fseq_top,handoff,flow/fseq_top/handoff.tcl,$(fseq_top_BUILD)/eco2.def))
+$(eval $(call openroad_gui_stage,fseq_top,final,flow/fseq_top/final.tcl,$(fseq_top_BUILD)/handoff.odb \
   flow/common/extract.tcl))
 fseq_top_MODES := $(call setting,$(fseq_top_SETTINGS),view_modes)
 $(fseq_top_BUILD)/final.def $(fseq_top_BUILD)/final.v $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/final_%.spef): \

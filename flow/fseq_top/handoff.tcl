@@ -1,0 +1,20 @@
+# fseq_top database for hand-off, read from the last ECO round's DEF with the partition's final
+# abstract. The routed database carries the partition master of the early abstract with the final
+# obstructions added to it, which sign-off would read as a partition abstract of its own.
+source flow/common/open.tcl
+source flow/fseq_top/views.tcl
+
+set stage [expr {[info exists ::env(HANDOFF_PART)] ? $::env(HANDOFF_PART) : "read"}]
+if {$stage eq "write"} {
+  open_top_checkpoint eco2
+  write_def $build/eco2.def
+  exit
+}
+
+read_top_physical_views
+read_def $build/eco2.def
+set block [ord::get_db_block]
+set insts [llength [$block getInsts]]
+set nets [llength [$block getNets]]
+puts "Hand-off database: $insts instances and $nets nets read with [file tail $::env(PARTITION_LEF)]"
+write_checkpoint handoff
