@@ -24,9 +24,12 @@ apply_padding
 write_slack_summary $build/${eco_to}_before_slack.txt
 
 # The repairs size a new or changed net without its wire (EST-0027), so they chose buf_1 and
-# buf_2 for fanout splits that the reroute then gave 0.2 to 0.5 pF (2.3 ns, run 037). Buffers the
-# ECO adds start at buf_4.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# buf_2 for fanout splits that the reroute then gave 0.2 to 0.5 pF (2.3 ns, run 037), and with
+# those barred a delay cell. Buffers that the setup and slew repairs add start at buf_4; the delay
+# cells come back for hold.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat $weak_buffers $delay_cells]
 
 proc worst_slack_ns {corner side} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9}]
@@ -180,6 +183,7 @@ dict for {name driver} $slow {
   incr slew_buffers
 }
 puts "ECO: $slew_buffers buffers at the drivers of [dict size $slow] slow nets"
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_utilization $max_utilization -max_passes $eco_hold_passes -verbose
 insert_hold_delay_cells $eco_hold_margin $hold_delay_cells eco_hold
