@@ -3,7 +3,8 @@ module fseq_top_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
   parameter bit GATED = 1'b0,
-  parameter bit CAPTURE = 1'b0
+  parameter bit CAPTURE = 1'b0,
+  parameter bit HEAD = 1'b1
 ) (
   input  logic core_clk,
   input  logic rst_n,
@@ -23,7 +24,9 @@ module fseq_top_fifo #(
   // its own, so the rest form a ring that is read through a single 4:1 mux level rather than 5:1.
   // The head takes the pushed word whenever the ring is empty, so its data select follows the count
   // alone, and push and pop reach only its clock gate.
-  localparam bit HEAD_REGISTER = GATED && (DEPTH > 2) && (((DEPTH - 1) & (DEPTH - 2)) == 0);
+  // HEAD at 0 keeps the head in the ring, where a pop moves only the read pointer and reaches no
+  // clock gate.
+  localparam bit HEAD_REGISTER = HEAD && GATED && (DEPTH > 2) && (((DEPTH - 1) & (DEPTH - 2)) == 0);
   localparam int RING = HEAD_REGISTER ? DEPTH - 1 : DEPTH;
   localparam int POINTER_BITS = (RING > 1) ? $clog2(RING) : 1;
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(RING - 1);

@@ -14,6 +14,7 @@ module fseq_top_reader #(
   input  logic start,
   input  logic [3:0] start_slot,
   output logic idle,
+  output logic active,
   output logic [3:0] slot,
   output logic issue_done,
   output logic running_low,
@@ -57,6 +58,7 @@ module fseq_top_reader #(
   assign next_word = word_q;
   assign issue_done = grant & request_last;
   assign idle = ~next_valid_q;
+  assign active = active_q;
   assign slot = slot_q;
   assign running_low = active_q & (reserved_q < COUNT_BITS'(2));
 

@@ -587,13 +587,16 @@ module fseq_xbar
     assign buffer_count_next = buffer_count + 3'(buffer_push) - 3'(buffer_pop);
 
     // Every data word is written into the buffer's tail entry, and the grant only decides whether
-    // it stays. The bank arbiter is then left out of the entries' clock gate enables, which see the
-    // clock well before the registers at the start of the grant's cone.
+    // it stays. The oldest word is read from the ring rather than kept in a head register, since a
+    // head register would advance on the grant. The bank arbiter is then left out of every clock
+    // gate enable of the buffer, which see the clock well before the registers at the start of the
+    // grant's cone.
     fseq_top_fifo #(
       .WIDTH(68),
       .DEPTH(WRITE_BUFFER),
       .GATED(1'b1),
-      .CAPTURE(1'b1)
+      .CAPTURE(1'b1),
+      .HEAD(1'b0)
     ) u_buffer (
       .core_clk(core_clk),
       .rst_n(rst_n),
@@ -700,6 +703,9 @@ module fseq_xbar
     logic [3:0] sector_q_request;
     logic pending_next;
     logic hold;
+    logic reading;
+    logic written_q;
+    logic written_now;
     logic [6:0] next_word;
     logic program_valid;
     logic [63:0] program_data;
@@ -751,7 +757,20 @@ module fseq_xbar
     assign request_start[c] = found_q & (found_channel_q == 2'(c));
 
     // Reader, held short of the host writer in a slot that is still being filled
-    assign hold = ~complete_q[program_slot[c]] & ((program_slot[c] != host_slot_q) | (next_word >= host_word_q));
+    // We judge a cycle ahead whether the next word is written, as if the reader took a word and the
+    // writer none, so the slot search stays out of the bank arbiters. A reader that takes up a new
+    // slot starts at its word 0, which the lookup found written. It does so from idle, or after the
+    // last word of a complete slot, so the judgment made in that cycle already allows it.
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        written_q <= 1'b0;
+      end else begin
+        written_q <= ~reading | complete_q[program_slot[c]] | ((program_slot[c] == host_slot_q) & ((8'(next_word) + 8'd1) < 8'(host_word_q)));
+      end
+    end
+
+    assign hold = ~written_q;
+    assign written_now = complete_q[program_slot[c]] | ((program_slot[c] == host_slot_q) & (next_word < host_word_q));
 
     fseq_top_reader #(
       .DEPTH(4)
@@ -762,6 +781,7 @@ module fseq_xbar
       .start(request_start[c]),
       .start_slot(found_slot_q),
       .idle(program_idle[c]),
+      .active(reading),
       .slot(program_slot[c]),
       .issue_done(program_done[c]),
       .running_low(urgent[READ_CHANNEL+c]),
@@ -815,6 +835,9 @@ module fseq_xbar
     assign stg_in_last[c] = out_last_q;
 
     assert property (@(posedge core_clk) disable iff (!rst_n) !(moved && pending_q && !request_start[c]));
+
+    // The registered judgment never lets the reader past the writer
+    assert property (@(posedge core_clk) disable iff (!rst_n) !(request[READ_CHANNEL+c] && !written_now));
   end
 
   // Staged sector lookup for one channel a cycle, registered
@@ -924,6 +947,7 @@ module fseq_xbar
     .start(host_select),
     .start_slot(select_slot),
     .idle(host_reader_idle),
+    .active(),
     .slot(host_read_slot),
     .issue_done(host_reader_done),
     .running_low(),
@@ -1006,6 +1030,7 @@ module fseq_xbar
     .start(decoder_read_start),
     .start_slot(decoder_read_slot),
     .idle(decoder_read_idle),
+    .active(),
     .slot(),
     .issue_done(),
     .running_low(),
