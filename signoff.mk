@@ -100,6 +100,9 @@ test-scripts:
 	@mkdir -p $(SCRIPT_TESTS)
 	@$(PYTHON) scripts/ir_drop_sum.py --partition tests/cases/ir_drop/partition_report.json \
 	  --top tests/cases/ir_drop/top_ir_drop.txt > $(SCRIPT_TESTS)/ir_good.txt || (cat $(SCRIPT_TESTS)/ir_good.txt; exit 1)
+	@$(PYTHON) scripts/ir_drop_sum.py --partition tests/cases/ir_drop/partition_report_percent.json \
+	  --top tests/cases/ir_drop/top_ir_drop.txt > $(SCRIPT_TESTS)/ir_percent.txt || (cat $(SCRIPT_TESTS)/ir_percent.txt; exit 1)
+	@grep -q 'partition 11.20 mV' $(SCRIPT_TESTS)/ir_percent.txt
 	@! $(PYTHON) scripts/ir_drop_sum.py --partition tests/cases/ir_drop/partition_ir_drop.txt \
 	  --top tests/cases/ir_drop/top_over_limit.txt > $(SCRIPT_TESTS)/ir_over_limit.txt
 	@$(PYTHON) flow/common/expect_failures.py $(SCRIPT_TESTS)/ir_over_limit.txt tests/cases/ir_drop/expected_over_limit.txt

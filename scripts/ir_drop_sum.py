@@ -39,7 +39,7 @@ def read_flow_report(path):
 
 
 def read_signoff_report(path):
-    """Sign-off's report.json: the text of each drop/NET item of the ir check starts with the drop in mV."""
+    """Sign-off's report.json: the text of each drop/NET item of the ir check gives the drop in mV."""
     report = json.load(open(path))
     ir = report.get("checks", {}).get("ir")
     if ir is None:
@@ -49,7 +49,8 @@ def read_signoff_report(path):
         name = item.get("name", "")
         if not name.startswith("drop/"):
             continue
-        match = re.match(r"([-\d.eE+]+) mV at ", item.get("text", ""))
+        # The drop in mV, after the percentage where the sign-off version gives one
+        match = re.match(r"(?:[-\d.eE+]+ % \(at most [\d.]+\), )?([-\d.eE+]+) mV at ", item.get("text", ""))
         if not match:
             raise ValueError(f"{path}: unparsed ir item {name}: {item.get('text')}")
         drops[name[len("drop/"):]] = abs(float(match[1]))
