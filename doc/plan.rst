@@ -127,16 +127,18 @@ and the bank grant only decides whether the tail pointer moves past it. This kee
 arbiter out of the entries' clock gate enables. Those gates get the clock at the head of their
 branches, up to 1.4 ns before the registers where the grant's cone starts, and the grant alone
 takes most of the cycle. For the same reason the buffer keeps no head register, which would have
-to advance on the grant. Its oldest word is read from the ring of five entries through a 5:1
-mux, and a grant moves only the read pointer. The staging readers' FIFOs and the host interface's program FIFO write
-their tail entries on arrival in the same way.
+to advance on the grant. Its oldest word is read from the ring of five entries through a 5:1 mux,
+and a grant moves only the read pointer. The staging readers' FIFOs and the host interface's
+program FIFO write their tail entries on arrival in the same way.
 
 A channel's program reader may start on a sector that the host writer is still filling, and it
 must stay behind the writer. It judges one cycle ahead whether its next word has been written,
 taking it that the reader moves on a word in that cycle and the writer does not, and registers
 the result. The slot's state and the two word counters then stay out of the bank requests, and so
-out of the grants, which release and complete slots. The judgment errs only toward waiting, by one
-cycle when the reader is one word behind the writer.
+out of the grants, which release and complete slots. The judgment errs only toward waiting. A
+reader that has caught up takes a word once the writer has written the next one, so a sector whose
+host data come slower than the channel takes them starts at the PHY 2 to 3 cycles later (the
+bench's catchup run).
 
 Read latency
 ------------

@@ -1,5 +1,5 @@
-036: the crossbar's read-slot search a cycle ahead (patch, not in the design)
-============================================================================
+036: the crossbar's read-slot search a cycle ahead
+=================================================
 
 Run 035's worst setup path at global route runs from a program reader's slot register through its
 hold judgment, the bank arbiter and the data switch to the clock-gate enable of a channel write
@@ -28,3 +28,30 @@ passes, and with the patch's reader made never to hold (``hold`` tied to 0) the 
 assertion fires first, and with assertions left out of the build the run fails on its data check
 at cycle 2,488, as it does on the design without the patch. Coverage, mutants and the four-state
 run were not run on the patch.
+
+Layout on the flow of e21edd1
+-----------------------------
+
+The top was then built with the patch beside run 037, on the same partition views and thread
+counts, to its detailed route. The patch is in the design since commit 7ebb073, where CI passed
+with it (sign-off's bench 13 of 13, coverage and mutants at both levels).
+
+=========================== ========================= =========================
+Stage                       design (run 037)          with the patch
+=========================== ========================= =========================
+placement, repaired         -0.255 / -23.2            -0.775 / -129.2
+clock tree                  -0.877 / -31.2            -0.721 / -141.3
+global route, repaired      -1.087 / -148.5           -0.813 / -153.2
+global route, hold          -0.211 / -0.245           -0.041 / -0.125
+detailed route, extracted   -2.883 / -1,011.6         -2.488 / -1,304.3
+extracted hold              -0.391 / -0.202           -0.106 / -0.114
+=========================== ========================= =========================
+
+Setup figures are WNS / TNS in ns at the slow corner, hold the slow and fast WNS. Detailed routing
+took 4,141 s and ended with 0 violations and 0 antenna nets. The crossbar's search is gone from
+the worst paths. They are now the die scheduler's ready vector, from ``u_die_sched.ready_q[184]``
+to ``ready_q[11]`` at global route and down to -2.49 ns once extracted, and then reset recovery
+into the channel output buffers (-0.86 ns). The ready vector moves with the placement (it read
+-1.49 ns extracted without the patch), and it needs an RTL change of its own. The ECO stage was
+not run on this layout.
+

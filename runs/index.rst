@@ -307,3 +307,21 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - partition 0; top 0 router violations, 4 antenna nets
      - top 76,074 after global route (with buffers)
      - top 6,063,739 with the partitions (67%)
+   * - `036 <036-xbar-search-ahead.rst>`__
+     - fseq_top
+     - crossbar change (in the RTL since 7ebb073) built to detailed route beside run 037
+     - -0.813 / -153.2 (global routes, repaired); -2.488 / -1,304.3 (routed, extracted, before repair)
+     - -0.041 / -0.125 (global routes); -0.106 / -0.114 (routed, extracted)
+     - 0 (top)
+     - 0 router violations, 0 antenna nets
+     - 46,967 in synthesis
+     - not recorded
+   * - `037 <037-first-full-pass.rst>`__
+     - both
+     - both levels to GDS from a clean folder; partition SIGNOFF PASS; the top's first full sign-off (FAIL), flat timing, outline and rule checks
+     - partition +0.030 / 0; top -2.883 / -1,011.6 (routed, extracted, before repair), -3.048 / -3,127.6 after one ECO round
+     - partition +0.219 / +0.046; top +0.080 / +0.008 after the ECO round; flat -0.122 / -0.058
+     - 0 (top, 7 rounds, 12.69 m)
+     - partition 0; top 0 router violations, sign-off drc 29,268 TM1.a and 1 TM1.b
+     - partition 22,668; top 75,089 (final, without fill and 3,087 diodes)
+     - top die 3,196.80 x 2,900.64 um, 67.48% of the core

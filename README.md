@@ -39,11 +39,11 @@ route with the trunk rule, runs 006 and 009 the bench sweep and the floorplan on
 | partition utilization at floorplan | 56% | 56.04% (64.65% final) | 037 |
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 037 |
 | channels between partitions | <= 25 um | 24.96 um | 037 |
-| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off lvs passes, drc see `runs/037-first-full-pass.rst` | 037 |
+| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations and lvs passes, sign-off drc 29,268 TM1.a and 1 TM1.b (TopMetal1 width and space) | 037 |
 | top global route overflow | 0 | 0 with every trunk at the plain width, 12.69 m of wire, 7 rounds; with the trunk rule kept, not converged | 037, 027 |
 | sector cycles at the PHY, worst channel | <= 267 | 267 (bench run; 268 on one seed of a 64-seed sweep) | 006, 037 |
 | host read to its PHY command | <= 10 cycles | 9 | 006, 037 |
-| static IR drop | 1.2% partition, 0.8% top, 2% in all | partition 0.099% (1.18 mV, fed at the top's vias); top and sum see `runs/037-first-full-pass.rst` | 020, 037 |
+| static IR drop | 1.2% partition, 0.8% top, 2% in all | partition 0.10% / 0.08% (VDD / VSS, fed at the top's vias); top 0.23% / 0.73% (fed at its TopMetal2 pins); sum 0.33% / 0.81% (`scripts/ir_drop_sum.py`) | 037 |
 | rule check: reserved tracks, clock trunks, padding | 0, 0, 0 | partition 0, 7,970.2 um, 0; top 0, 307,297.2 um (all 2,247 trunks at the plain width), 0 | 037 |
 | clock skew and insertion at the partition boundary | within 0.25 ns | partition registers 0.64 to 0.81 ns ahead of the top's at the slow corner (flat timing); insertion 1.91 ns slow, 0.81 ns fast | 037 |
 | mutants caught | 26 of 30, 14 of 20 | partition 26/30 and 18/20; top passes sign-off's bars (bench of 12 runs with catchup) | 037 |
@@ -64,7 +64,40 @@ timing, IR-drop sum, outline, rule check, feed points) run on them.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 
-STATUS_OPEN
+- The top's timing (run 037). Detail-routed and extracted before repair it reads -2.883 ns
+  (TNS -1,011.6 ns), worst a decoder-link data path behind a `nand3_1` on 0.27 pF, then the die
+  scheduler's ready vector (`u_die_sched.ready_q`) at -1.49 ns. The single ECO round that went to
+  sign-off left -3.048 ns setup and -2.380 ns reset recovery, because its fanout splits on
+  `sg13g2_buf_1` took 0.2 to 0.5 pF of rerouted wire. The ECO now keeps weak buffers and delay
+  cells out of its setup and slew repairs and runs two rounds; see the run record for the rerun.
+- Flat timing across the levels (run 037, `scripts/flat_timing.py`): the partitions' registers
+  are clocked 0.64 to 0.81 ns ahead of the top's at the slow corner (limit 0.25 ns), because the
+  top's register tree carries 2.2 ns of delay buffers at its root; boundary setup -0.310 ns, and
+  hold -0.122 / -0.058 ns flat where sign-off's per-level views pass hold.
+- The top's sign-off (run 037) fails slack, electrical (34 slew and 39 capacitance pins at the
+  slow corner), clocks (clock slew 277 ps against 150 ps on 118 pins at the typical corner) and,
+  on the configuration of that run, structure, crossings, equiv and macros, which are mended
+  since and pass alone on the same database.
+- The top's gate-level simulation (run 037): all 24 runs stop at the first clock edge on partition
+  RTL assertions that have no reset qualifier; the likely cause is in `signoff/pending`.
+- The top's drc (run 037): 29,268 TopMetal1 shapes under the 1.64 um width and one TopMetal1
+  space, not yet read in the layout.
+- Clock trunks: the partition has 7,970.2 um of trunk wire off Metal4 and Metal5; the top routes
+  all 2,247 trunks at the plain width (307,297.2 um off the rule). Trials that kept the rule did
+  not converge (runs 019, 021, 027, 030).
+- RTL freeze is not declared. The crossbar change of run 036, which takes the read-slot search out
+  of the clock-gate enables, is in the RTL since 7ebb073, with the bench's catchup run that
+  tests a reader catching up with the writer; it went through detailed routing (-2.488 ns
+  extracted against -2.883 ns) but not through sign-off. The scheduler's ready vector is the
+  worst path with it (-2.49 ns extracted) and calls for an RTL change before the freeze. The
+  partition's RTL has not changed since commit 8953072.
+- `make signoff` from clean takes longer than one working session: about 2.6 h to the top's first
+  final database on this machine, then the second ECO round, the views and both sign-off runs,
+  of which the top's drc alone runs for over an hour.
+- The workload's sector figure is 268 on one seed of 64 (run 006); the bench's own run passes.
+- The flow's own IR figure for the partition (10.9 / 11.3 mV) is an estimate at the default
+  activity and the slow corner (110 mW); sign-off's, with the workload's activity, is the one in
+  the table (run 012 explains the difference).
 
 ## Building
 
