@@ -107,10 +107,15 @@ Each failure, read:
   that can start low, so no falling edge resets the partition's registers before the first clock
   edge, where the assertions sample their random state. The partition's own gatesim, whose reset
   is a port that the bench drives, passes. Nothing was changed for it in this run.
-- drc: 29,268 TopMetal1 shapes narrower than 1.64 um (TM1.a), first at (2981.02, 2789.64), in a
-  row 2.28 um apart, and one TopMetal1 space at (1595.36, 1268.84), near the top edge of
-  ``u_channel_1`` and ``u_channel_2``. The top's grid is the likely source (via stacks between
-  TopMetal2, TopMetal1 and the SRAMs' Metal5 straps); the shapes were not read in the layout yet.
+- drc: 29,268 TopMetal1 shapes narrower than 1.64 um (TM1.a) and one TopMetal1 space at
+  (1595.36, 1268.84), near the top edge of ``u_channel_1`` and ``u_channel_2``. Each TM1.a marker
+  is a sliver 0.07 um wide and 1.5 um tall on the edge of a TopMetal1 stripe, on a grid of 108
+  stripe edges and every other rail. That is the rail stacks' TopVia1 pads
+  (``flow/common/stacks.tcl``): two ``TopVia1EWNS`` cuts 0.42 um either side of the stack's centre,
+  each with a TopMetal1 enclosure of 0.75 um, reach 1.17 um from the centre, while the top's
+  stripes are 2.2 um wide. The partition's stripes are 2.4 um wide and its drc passes. This was
+  read from the markers, the via's LEF and the flow; the fix (2.4 um stripes at the top, as in the
+  partition) needs the top's grid and everything after it built again and was not run.
 - record: ``runs/signoff.csv`` has no row for the top yet. A failing run is not recorded; the
   next full run that is to stand goes with ``--record``.
 - macros: the routed database carried the early abstract's partition master with the final

@@ -80,8 +80,9 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   since and pass alone on the same database.
 - The top's gate-level simulation (run 037): all 24 runs stop at the first clock edge on partition
   RTL assertions that have no reset qualifier; the likely cause is in `signoff/pending`.
-- The top's drc (run 037): 29,268 TopMetal1 shapes under the 1.64 um width and one TopMetal1
-  space, not yet read in the layout.
+- The top's drc (run 037): 29,268 TopMetal1 slivers under the 1.64 um width, where the rail
+  stacks' TopVia1 pads overhang the top's 2.2 um stripes by 0.07 um (the partition's 2.4 um
+  stripes pass), and one TopMetal1 space not read yet.
 - Clock trunks: the partition has 7,970.2 um of trunk wire off Metal4 and Metal5; the top routes
   all 2,247 trunks at the plain width (307,297.2 um off the rule). Trials that kept the rule did
   not converge (runs 019, 021, 027, 030).
