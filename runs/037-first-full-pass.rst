@@ -44,8 +44,54 @@ buffers 0.24 to 0.51 pF. Both the worst setup path and the worst recovery path r
       6    0.51    3.18    2.32    9.92 ^ fanout22454/X (sg13g2_buf_1)
       8    0.24    1.22    1.17    7.70 v fanout22455/X (sg13g2_buf_1)
 
-The flow now keeps ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out of the ECO's repairs and runs a second
-ECO round on the first round's extracted database (commit 722ea04). That rerun is reported below.
+The flow now keeps ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out of the ECO's setup and slew repairs and
+runs a second ECO round on the first round's extracted database (722ea04). With only those two
+barred, the repair split the same reset fanout with ``sg13g2_dlygate4sd3_1`` (3.07 ns a stage) and
+the first round read -3.499 ns extracted, so the delay cells are barred too until the hold repair
+(97ec1dc). The first round may now leave routing violations to the second (4b4f5f0); this one
+left one antenna net. From the same routed database:
+
+=============================================== ===================== ==================
+ECO                                             Setup WNS / TNS (ns)  Hold slow / fast
+=============================================== ===================== ==================
+none, routed and extracted                      -2.883 / -1,011.6     -0.391 / -0.202
+one round, as signed off below                  -3.048 / -3,127.6     +0.080 / +0.008
+one round, buf_1 and buf_2 barred               -3.499                +0.001 (worst)
+first round, weak buffers and delay cells       -2.547 / -957.1       +0.071 / +0.018
+barred
+second round, final                             -1.639 / -520.1       +0.076 / +0.041
+=============================================== ===================== ==================
+
+After the first of the last two rounds the reset recovery paths pass (+0.33 ns at the final),
+slew misses fall from 50 to 4 and then 0, and every one of the worst setup endpoints is the die
+scheduler's ready vector (``u_die_sched.ready_q``), from ``ready_q[185]`` to ``ready_q[74]`` at
+-2.55 ns and -1.64 ns after the second round. The two rounds and their reroutes took 35 and
+22 minutes. The ready vector is the next RTL matter; the ECO does not reach it.
+
+The final database of the two rounds, read again with the final abstract, went through part of
+the sign-off (from a checkout of 4b4f5f0, 6 jobs)::
+
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  crossings    7 of 7 items passed, 62 s
+    PASS  antenna      1 of 1 items passed, 87 s
+    PASS  equiv        6 of 6 items passed, 152 s
+    FAIL  electrical   15 of 19 items passed, 188 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst _32038_/B 2.523 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout12071/X 300.1 fF (at most 300)
+    FAIL  slack        36 of 39 items passed, 188 s
+            fail setup/func/slow_1p08V_125C: -1.6387 ns (at least 0), u_die_sched.ready_q[92]$_DFF_PN0_/Q to u_die_sched.ready_q[74]$_DFF_PN0_/D; 950 of 26893 endpoints miss, by 516.8 ns in all
+            fail recovery/shift/slow_1p08V_125C: -3.6162 ns (at least 0), core_rst_n to u_xbar.pred_q[36]$_DFF_PN0_/RESET_B; 12723 of 12769 endpoints miss
+            fail setup/shift/slow_1p08V_125C: -0.18093 ns (at least 0), core_rst_n to ANTENNA_1153/A; 5 of 26447 endpoints miss
+    PASS  routing      6 of 6 items passed, 360 s
+    PASS  macros       15 of 15 items passed, 364 s
+    FAIL  clocks       14 of 16 items passed, 515 s
+            fail slew/func/typ_1p20V_25C: 259.86 ps (at most 150), u_xbar.gen_channel_out[3].u_buffer.gen_entry[1].entry_q[8]$_DFF_PN0_/CLK; 118 of 12769 pins over
+    hold slack at sign-off: +0.041 ns
+In shift mode the reset reaches the registers straight from its pin, and the constraints bound
+that path to one core period, 8.695 ns, from the pin's arrival at 4.75 ns (the outside clock's
+share). The reset tree takes 7.2 ns of it: an input ``sg13g2_buf_1``, the test mux, three buffers
+and six levels of the placement stage's ``sg13g2_buf_1`` fanout buffers, which no repair since has
+sized for the routed wires. In func mode the same tree starts at a register and passes recovery.
 
 The top's first sign-off
 ------------------------
@@ -183,7 +229,7 @@ was not run.
 Not run or not closed
 ---------------------
 
-- The second ECO round and the hand-off database are in the flow but had not reached sign-off in
-  this run.
+- The second ECO round's database went through part of the sign-off only (listed above); its
+  views and the full sign-off were not run.
 - The partitions' clock trunks (7,970.2 um off the rule) and the top's (all at the plain width).
 - The stricter antenna deck of the kit was not run on the top's GDS.

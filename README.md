@@ -29,10 +29,10 @@ route with the trunk rule, runs 006 and 009 the bench sweep and the floorplan on
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.029 ns (sign-off); top -3.048 ns (sign-off, TNS -1,548 ns over 1,684 endpoints), after one ECO round | 037 |
+| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.029 ns (sign-off); top -1.639 ns after two ECO rounds (sign-off, 950 endpoints, all on the scheduler's ready vector), -3.048 ns in the full sign-off of the one-round database | 037 |
 | placed setup slack, both levels | >= -0.43 ns | partition -0.030 ns; top -0.255 ns (estimates) | 037 |
-| hold slack, slow and fast corners | >= 0 | partition +0.219 / +0.046 ns (sign-off +0.046); top +0.080 / +0.008 ns (flow), passing in sign-off; flat across the levels -0.122 / -0.058 ns | 037 |
-| slew, capacitance, fanout | kit limits | partition 0 over (worst slew 2.497 ns against 2.507); top 34 slew and 39 capacitance pins over at the slow corner | 037 |
+| hold slack, slow and fast corners | >= 0 | partition +0.219 / +0.046 ns (sign-off +0.046); top +0.076 / +0.041 ns (flow, two ECO rounds; sign-off +0.041); flat across the levels -0.122 / -0.058 ns on the one-round database | 037 |
+| slew, capacitance, fanout | kit limits | partition 0 over (worst slew 2.497 ns against 2.507); top 3 slew pins (2.523 ns) and 1 capacitance pin (300.1 fF) over at the slow corner after two ECO rounds | 037 |
 | cells, partition | planned 16,000, size limit 48,000 | 17,558 in synthesis (16,199 without buffers and ties), `QUEUE_DEPTH` 3 | 037 |
 | cells, top | planned 16,000, size limit 48,000 | 46,455 in synthesis | 037 |
 | placed cells, all levels | about 80,000 | 4 x 22,668 (partition, final) + 75,089 (top, final) = 165,761, without fill and 3,087 + 4 x 77 antenna diodes | 037 |
@@ -48,7 +48,7 @@ route with the trunk rule, runs 006 and 009 the bench sweep and the floorplan on
 | clock skew and insertion at the partition boundary | within 0.25 ns | partition registers 0.64 to 0.81 ns ahead of the top's at the slow corner (flat timing); insertion 1.91 ns slow, 0.81 ns fast | 037 |
 | mutants caught | 26 of 30, 14 of 20 | partition 26/30 and 18/20; top passes sign-off's bars (bench of 12 runs with catchup) | 037 |
 | coverage, lines and branches | 90% | partition 97.2% / 95.6%; top passes sign-off's bars | 037 |
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL (run 037) | 037 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL (run 037: full run on the one-round database, nine checks again on the two-round one) | 037 |
 
 ## Status
 
@@ -65,19 +65,22 @@ timing, IR-drop sum, outline, rule check, feed points) run on them.
 Open, each listed in `signoff/pending` where sign-off sees it:
 
 - The top's timing (run 037). Detail-routed and extracted before repair it reads -2.883 ns
-  (TNS -1,011.6 ns), worst a decoder-link data path behind a `nand3_1` on 0.27 pF, then the die
-  scheduler's ready vector (`u_die_sched.ready_q`) at -1.49 ns. The single ECO round that went to
-  sign-off left -3.048 ns setup and -2.380 ns reset recovery, because its fanout splits on
-  `sg13g2_buf_1` took 0.2 to 0.5 pF of rerouted wire. The ECO now keeps weak buffers and delay
-  cells out of its setup and slew repairs and runs two rounds; see the run record for the rerun.
+  (TNS -1,011.6 ns). Two ECO rounds on the routed database, which keep weak buffers and delay
+  cells out of the setup and slew repairs, bring it to -1.639 ns (TNS -520.1 ns) with hold
+  +0.076 / +0.041 ns, and every failing endpoint is then the die scheduler's ready vector
+  (`u_die_sched.ready_q`), an RTL matter. In shift mode the reset pin reaches the registers
+  through 7.2 ns of the placement stage's `sg13g2_buf_1` fanout tree and misses recovery by
+  3.616 ns; 118 clock pins in a gated branch of the crossbar's output buffers see 260 ps of slew
+  at the typical corner against 150 ps.
 - Flat timing across the levels (run 037, `scripts/flat_timing.py`): the partitions' registers
   are clocked 0.64 to 0.81 ns ahead of the top's at the slow corner (limit 0.25 ns), because the
   top's register tree carries 2.2 ns of delay buffers at its root; boundary setup -0.310 ns, and
   hold -0.122 / -0.058 ns flat where sign-off's per-level views pass hold.
-- The top's sign-off (run 037) fails slack, electrical (34 slew and 39 capacitance pins at the
-  slow corner), clocks (clock slew 277 ps against 150 ps on 118 pins at the typical corner) and,
-  on the configuration of that run, structure, crossings, equiv and macros, which are mended
-  since and pass alone on the same database.
+- The top's full sign-off (run 037, one ECO round) fails slack, electrical, clocks, gatesim,
+  drc and record and, on the configuration of that run, structure, crossings, equiv, rtl and
+  macros, which are mended since and pass on the two-round database or alone on the same one.
+  The two-round database has not had a full sign-off run, its timing model and views were not
+  built, and the flat timing and rule check figures are from the one-round database.
 - The top's gate-level simulation (run 037): all 24 runs stop at the first clock edge on partition
   RTL assertions that have no reset qualifier; the likely cause is in `signoff/pending`.
 - The top's drc (run 037): 29,268 TopMetal1 slivers under the 1.64 um width, where the rail
