@@ -14,17 +14,19 @@ routed, repaired by two ECO rounds on the routed database and signed off, with i
 abstract and per-corner Liberty built. It was built again from a clean folder with the same figures
 and SIGNOFF PASS in runs 035 and 037. The top level, 3,196.80 x 2,900.64 um with the four
 partitions in a row below its band, reached GDS for the first time in run 037 and went through the
-full sign-off once: it does not pass (timing, electrical limits and clock slew, with four
-configuration and flow faults found and mended since). Its routed picture is
-`runs/fseq_top_routed.png`.
+full sign-off once. It does not pass: timing, electrical limits, clock slew, the gate-level
+simulation and TopMetal1 drc fail, and five configuration and flow faults that the run found are
+mended since. Its routed picture, after two ECO rounds, is `runs/fseq_top_routed.png`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/index.rst`. Run 037 is both levels built by make from a clean
-folder on the RTL of 48c1fe5 with the flow of e21edd1 and c8eab20's top sign-off configuration
-for the top's first full sign-off; the partition's figures there equal run 020's (flow 13de60e,
-signed off with the configuration of 18802e9). Run 036 is a proposed crossbar change, to global
-route on the flow of e21edd1. Run 021 is a trunk trial, runs 027 and 029 the top's tree and global
+folder on the RTL of 48c1fe5: the top's first final database with the flow of 25e641e and its full
+sign-off with the configuration of 0510e21, then two ECO rounds with the flow of 97ec1dc and nine
+sign-off checks with that commit's configuration. The partition's figures there equal run 020's
+(flow 13de60e, signed off with the configuration of 18802e9). Run 036 is the crossbar change,
+detail-routed on the flow of e21edd1 and part of the RTL since 7ebb073, so the next build from
+main differs from run 037's. Run 021 is a trunk trial, runs 027 and 029 the top's tree and global
 route with the trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 
 | Target | Specification | Measured | Run |
