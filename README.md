@@ -15,7 +15,7 @@ abstract and per-corner Liberty built. It was built again from a clean folder wi
 and SIGNOFF PASS in runs 035 and 037. The top level, 3,196.80 x 2,900.64 um with the four
 partitions in a row below its band, reached GDS for the first time in run 037 and went through the
 full sign-off once. It does not pass: timing, electrical limits, clock slew, the gate-level
-simulation and TopMetal1 drc fail, and five configuration and flow faults that the run found are
+simulation and TopMetal1 drc fail, and four configuration and flow faults that the run found are
 mended since. Its routed picture, after two ECO rounds, is `runs/fseq_top_routed.png`.
 
 ## Targets and results
