@@ -4,7 +4,7 @@
 The build folder was lost with its machine once more, so both levels were built again by make from
 the committed files: the RTL of 48c1fe5 and the flow of e21edd1, which resolves the path reports'
 instance names in the top's ECO stage. This machine is faster than run 035's: the partition took
-65 minutes to its views (detailed route 28, ECO rounds 17 and 12) and the top 2 h 37 min to its
+65 minutes to its views (detailed route 28, ECO rounds 17 and 12) and the top 2 h 40 min to its
 first final database (placement 20, clock tree 26, global route 22, detailed route 55, ECO 30).
 Every figure up to the top's detailed route equals run 035's to the picosecond and the cell, at the
 same thread counts (4, with 8 for the partition's detailed route and 10 for the top's).
@@ -86,8 +86,8 @@ the sign-off (from a checkout of 4b4f5f0, 6 jobs)::
     PASS  macros       15 of 15 items passed, 364 s
     FAIL  clocks       14 of 16 items passed, 515 s
             fail slew/func/typ_1p20V_25C: 259.86 ps (at most 150), u_xbar.gen_channel_out[3].u_buffer.gen_entry[1].entry_q[8]$_DFF_PN0_/CLK; 118 of 12769 pins over
-    hold slack at sign-off: +0.041 ns
-In shift mode the reset reaches the registers straight from its pin, and the constraints bound
+
+Hold passes there (+0.041 ns at the fast corner). In shift mode the reset reaches the registers straight from its pin, and the constraints bound
 that path to one core period, 8.695 ns, from the pin's arrival at 4.75 ns (the outside clock's
 share). The reset tree takes 7.2 ns of it: an input ``sg13g2_buf_1``, the test mux, three buffers
 and six levels of the placement stage's ``sg13g2_buf_1`` fanout buffers, which no repair since has
@@ -126,9 +126,9 @@ constrained, sdc, coverage and goals checks passed as well. Sign-off puts the to
 
 Each failure, read:
 
-- slack, electrical: timing as above. The recovery misses in shift mode come from the reset pin
-  straight through the reset tree, which test_mode bypasses onto, and which still hangs on the
-  ECO's weak buffers. 34 slew and 39 capacitance misses at the slow corner are on those buffers and
+- slack, electrical: timing as above. The recovery misses in shift mode come from the reset pin,
+  which reaches the registers straight through the reset tree in that mode, and the tree still
+  hangs on the ECO's weak buffers. 34 slew and 39 capacitance misses at the slow corner are on those buffers and
   on antenna diodes behind them.
 - clocks: the clock slew at the typical corner reaches 277 ps against 150 ps on 118 of 12,769
   clock pins, behind the gated branch of ``u_xbar.gen_channel_out[3].u_buffer``'s entries.
@@ -194,8 +194,8 @@ The rule check reads 0 signal wire on reserved Metal5 tracks and 0 unpadded cell
 307,297.2 um of clock trunk wire off the rule on 2,247 trunks: every trunk is routed at the plain
 width, 13,979.1 um of it off Metal4 and Metal5.
 
-Flat timing (``scripts/flat_timing.py``, both levels' sign-off netlists and parasitics in one
-OpenSTA session a mode) passes 22 items and fails 19::
+Flat timing (``scripts/flat_timing.py``, both levels' netlists and parasitics from their full
+sign-off runs in one OpenSTA session a mode) passes 22 items and fails 19::
 
     FAIL func slow setup: worst slack -3.047927 ns, TNS -3125.102 ns, 3766 failing endpoints
     FAIL func slow hold: worst slack -0.122027 ns, TNS -0.684 ns, 10 failing endpoints
@@ -214,7 +214,7 @@ setup figure was not read further.
 The crossbar change of run 036 on the same flow
 -----------------------------------------------
 
-Beside these runs, the top was built to global route on the RTL of run 036's patch, with the
+Beside these runs, the top was built to detailed route on the RTL of run 036's patch, with the
 catchup bench run in place (bench 13 of 13, coverage 3 of 3 and mutants 2 of 2 in sign-off's own
 checks). At global route it reads -0.813 ns (TNS -153.2 ns) against -1.087 ns (-148.5 ns), and hold
 -0.041 / -0.125 ns against -0.211 / -0.245 ns. Its worst path is the scheduler's ready vector
