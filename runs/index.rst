@@ -319,8 +319,8 @@ written by the flow's placement stage and scaled down with ImageMagick.
    * - `037 <037-first-full-pass.rst>`__
      - both
      - both levels to GDS from a clean folder; partition SIGNOFF PASS; the top's first full sign-off (FAIL), flat timing, outline and rule checks
-     - partition +0.030 / 0; top -2.883 / -1,011.6 (routed, extracted, before repair), -3.048 / -3,127.6 after one ECO round
-     - partition +0.219 / +0.046; top +0.080 / +0.008 after the ECO round; flat -0.122 / -0.058
+     - partition +0.030 / 0; top -2.883 / -1,011.6 (routed, extracted, before repair), -3.048 / -3,127.6 after one ECO round, -1.639 / -520.1 after two
+     - partition +0.219 / +0.046; top +0.076 / +0.041 after two ECO rounds; flat -0.122 / -0.058 (one round)
      - 0 (top, 7 rounds, 12.69 m)
      - partition 0; top 0 router violations, sign-off drc 29,268 TM1.a and 1 TM1.b
      - partition 22,668; top 75,089 (final, without fill and 3,087 diodes)
