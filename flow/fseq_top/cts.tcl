@@ -9,7 +9,7 @@ source flow/fseq_top/clock_entry.tcl
 source flow/fseq_top/partition_clock.tcl
 open_top_checkpoint place
 read_constraints
-estimate_wires
+estimate_top_wires
 apply_padding
 
 # Tree
@@ -58,6 +58,7 @@ write_slack_summary $build/cts_unrepaired_slack.txt
 # (500 um, at 1.97 ns of slew, on the worst path of run 026). Slew repair with a margin buffers
 # those nets first; setup then gets a capped pass with the built tree, since the gates see the
 # clock at the heads of their branches, before the registers that drive their enables.
+bar_weak_buffers
 repair_design -slew_margin $cts_slew_margin
 estimate_parasitics -placement
 if {$cts_setup_iterations > 0} {
@@ -69,6 +70,7 @@ if {$cts_setup_iterations > 0} {
 write_slack_summary $build/cts_setup_slack.txt
 
 # Hold at both corners with both views of every macro loaded
+free_weak_buffers
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin \
   -max_utilization $max_utilization -verbose
 global_connect

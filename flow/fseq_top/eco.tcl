@@ -128,7 +128,7 @@ global_route -grid_origin [list 0 $origin] -start_incremental
 # repair_design must come first: a session whose first repair is repair_timing takes its wires
 # from the global router, which has no route for the nets that keep their wires (RSZ-0074).
 # It runs again after setup, whose buffer removal can bring slew back.
-estimate_wires
+estimate_top_wires
 legalize_new_cells [instance_names]
 repair_design
 

@@ -5,7 +5,7 @@ source flow/common/checks.tcl
 source flow/fseq_top/views.tcl
 open_top_checkpoint pdn
 read_constraints
-estimate_wires
+estimate_top_wires
 apply_padding
 set block [ord::get_db_block]
 

@@ -68,7 +68,7 @@ proc take_rule_off {dropped} {
 }
 set ::clock_tree_built 1
 read_constraints
-estimate_wires
+estimate_top_wires
 apply_padding
 set block [ord::get_db_block]
 
@@ -119,6 +119,7 @@ if {$overflow > 0} {
 global_route -start_incremental
 estimate_parasitics -global_routing
 write_slack_summary $build/global_route_unrepaired_slack.txt
+bar_weak_buffers
 repair_design
 if {$late_repair_iterations > 0} {
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $place_repair_tns \
@@ -130,6 +131,7 @@ if {$late_repair_iterations > 0} {
 # one scan input at -0.265 ns for 1,000 passes while it kept adding buffers elsewhere, with the hold
 # TNS standing at -1.09 ns
 # 0 passes: no hold repair here, hold is left to the ECO stage on the routed database
+free_weak_buffers
 if {$route_hold_passes > 0} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin \
     -max_passes $route_hold_passes -max_utilization $max_utilization -verbose

@@ -6,10 +6,11 @@ source flow/fseq_top/views.tcl
 source flow/fseq_top/repair.tcl
 open_top_checkpoint global_place
 read_constraints
-estimate_wires
+estimate_top_wires
 apply_padding
 
-# Port buffers and electrical repair (slew, capacitance, fanout)
+# Port buffers and electrical repair (slew, capacitance, fanout), without the weak buffers
+bar_weak_buffers
 buffer_ports
 estimate_parasitics -placement
 repair_design
@@ -45,6 +46,7 @@ for {set round 0} {$round < 4} {incr round} {
 repair_without_chains placement $chain_length $place_setup_margin $place_repair_tns $chain_repair_iterations \
   $max_utilization -skip_buffer_removal
 
+free_weak_buffers
 repair_timing -hold -hold_margin $place_hold_margin -setup_margin $place_setup_margin \
   -max_utilization $max_utilization -verbose
 global_connect

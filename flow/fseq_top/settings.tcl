@@ -51,9 +51,12 @@ set pin_size {0.2 0.8}
 
 # Power grid
 # TopMetal1 and TopMetal2 stripes over the whole die. Metal5 straps over the SRAMs sit midway
-# between reserved tracks: the pitch and the pair spacing are multiples of 1.68 um.
+# between reserved tracks: the pitch and the pair spacing are multiples of 1.68 um. TopMetal1 is as
+# wide as the partition's stripes, 2.4 um: the rail stacks' TopVia1 cuts stand 0.42 um either side
+# of the stripe's centre and their TopMetal1 enclosure reaches 1.17 um, so 2.2 um stripes left
+# 29,268 slivers under the width rule (TM1.a, run 037).
 set rail_width 0.44
-set tm1_width 2.2
+set tm1_width 2.4
 set tm1_pitch 75.6
 set tm1_offset 13.6
 set tm2_width 2.2
@@ -161,6 +164,16 @@ set rcx_rules IHP_rcx_patterns.rules
 set view_corners {slow typ fast}
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set view_modes {func shift}
+
+# Wire estimates for placement, the tree and global routing: the partition's fit of extracted nets
+# against their global-route length per layer (flow/fseq_channel/settings.tcl), with its corner
+# scaling and slow-corner margin. With the platform's values (Metal5 at two thirds of the fit, vias at
+# a tenth, no corner scaling) the top's worst path read -1.087 ns at global route and -2.883 ns
+# extracted (run 037), so repair before routing left weak single-size gates on long wires.
+set estimate_capacitance {Metal2 1.07e-4 Metal3 1.81e-4 Metal4 1.62e-4 Metal5 1.29e-4}
+set estimate_resistance {Metal2 1.14e-3 Metal3 0.67e-3 Metal4 0.63e-3 Metal5 0.65e-3}
+set estimate_via_resistance {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3}
+set estimate_capacitance_margin {slow 1.15}
 
 # Static IR drop of the top's own grid, fed at the TopMetal2 supply pins
 set supply_voltage 1.2

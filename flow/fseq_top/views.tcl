@@ -61,3 +61,41 @@ proc gcd {a b} {
   }
   return [expr {$a / 1000.0}]
 }
+
+# Buffers for the electrical and setup repairs before routing. The top's nets are long: fanout
+# trees of sg13g2_buf_1 that placement built on the reset took 7.2 ns from the pin after routing
+# (shift-mode recovery -3.616 ns, run 037), and the ECO stage bars the same cells for the same
+# reason. The weak buffers are barred from the first repair of a stage to its setup repair, and
+# freed for hold repair, which wants their delay.
+set weak_repair_buffers {sg13g2_buf_1 sg13g2_buf_2}
+proc bar_weak_buffers {} {
+  set_dont_use $::weak_repair_buffers
+}
+proc free_weak_buffers {} {
+  unset_dont_use $::weak_repair_buffers
+}
+
+# Wire estimates of the top: the level's per-layer fit (estimate_wires), and the platform's
+# average signal and clock wire, which placement-based estimates use, scaled per corner as the
+# extraction scales capacitance, with the slow corner's margin
+proc estimate_top_wires {} {
+  estimate_wires
+  set file [open $::platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach kind {signal clock} {
+    if {![regexp -line "^set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)\\s*\$" $text -> resistance($kind) capacitance($kind)]} {
+      error "estimate_top_wires: no $kind wire in $::platform_dir/setRC.tcl"
+    }
+  }
+  foreach corner $::corners {
+    set scale [dict get $::capacitance_scale $corner]
+    if {[dict exists $::estimate_capacitance_margin $corner]} {
+      set scale [expr {$scale * [dict get $::estimate_capacitance_margin $corner]}]
+    }
+    foreach kind {signal clock} {
+      set_wire_rc -$kind -corner $corner -resistance $resistance($kind) \
+        -capacitance [expr {$capacitance($kind) * $scale}]
+    }
+  }
+}
