@@ -23,8 +23,8 @@ module fseq_tb;
   always @(negedge core_clk)
     cycle = cycle + 1;
 
-  // Design ports
-  logic test_mode = 1'b0;
+  // Design ports. Test mode is on at power-on only, for the reset below.
+  logic test_mode = 1'b1;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
@@ -3020,10 +3020,17 @@ module fseq_tb;
     $display("test %s seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
 
     // Power-on reset of both domains. The resets fall after time zero, so that the asynchronous
-    // resets act at once on registers that start at random values.
+    // resets act at once on registers that start at random values. A simulator applies an
+    // asynchronous reset on its falling edge, and the partitions' reset comes from a register of
+    // the top: one that starts low never falls, and the partitions' registers keep their random
+    // values up to the first clock edge, where their assertions read them. Test mode passes the
+    // reset pin to every register at first, so that the fall reaches all of them; it goes off
+    // while the reset is held, before any clock edge.
     #0.1;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
     repeat (12) @(posedge core_clk);
     #(core_period * 0.45);
     reg_rst_n = 1'b1;
