@@ -22,8 +22,11 @@ proc detach_partition_clocks {partition_master clock_pin} {
   return $count
 }
 
-# The partition's insertion delay at one corner, the longer of the rise and fall values of the
-# max_clock_tree_path arc on its clock pin in the timing view
+# The partition's insertion delay at one corner, for balancing its registers against the top's
+# mean: the midpoint of the min_clock_tree_path and max_clock_tree_path arcs on its clock pin in the
+# timing view, each the longer of its rise and fall values. The partition's registers spread from
+# the first to the second (1.63 to 2.15 ns at slow), and their mean in flat timing was 1.92 ns,
+# where the max arc alone put them 0.23 ns ahead of the top's registers (run 037).
 proc partition_insertion {lib_file clock_pin} {
   set file [open $lib_file]
   set text [read $file]
@@ -33,15 +36,19 @@ proc partition_insertion {lib_file clock_pin} {
     error "no pin $clock_pin in $lib_file"
   }
   set pin_text [string range $text $start [expr {$start + 2000}]]
-  set arc [string first max_clock_tree_path $pin_text]
-  if {$arc < 0} {
-    error "no max_clock_tree_path on $clock_pin in $lib_file"
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set arc [string first $type $pin_text]
+    if {$arc < 0} {
+      error "no $type on $clock_pin in $lib_file"
+    }
+    set values [regexp -all -inline {values\("([-\d.eE+]+)"\)} [string range $pin_text $arc [expr {$arc + 400}]]]
+    if {[llength $values] < 4} {
+      error "no rise and fall values of $type on $clock_pin in $lib_file"
+    }
+    lappend delays [expr {max([lindex $values 1], [lindex $values 3])}]
   }
-  set values [regexp -all -inline {values\("([-\d.eE+]+)"\)} [string range $pin_text $arc end]]
-  if {[llength $values] < 4} {
-    error "no rise and fall values of max_clock_tree_path on $clock_pin in $lib_file"
-  }
-  return [expr {max([lindex $values 1], [lindex $values 3])}]
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
 }
 
 # Whether a repeater's output reaches back to the named clock port through repeaters alone, and not
