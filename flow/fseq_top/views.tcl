@@ -65,9 +65,12 @@ proc gcd {a b} {
 # Buffers for the electrical and setup repairs before routing. The top's nets are long: fanout
 # trees of sg13g2_buf_1 that placement built on the reset took 7.2 ns from the pin after routing
 # (shift-mode recovery -3.616 ns, run 037), and the ECO stage bars the same cells for the same
-# reason. The weak buffers are barred from the first repair of a stage to its setup repair, and
-# freed for hold repair, which wants their delay.
-set weak_repair_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# reason. The delay cells are barred with them, since the repairs take the smallest buffer left
+# (with buf_1 and buf_2 alone barred, port buffering and fanout repair used dlygate4sd3_1, and
+# placement read -22.5 ns). They are barred from the first repair of a stage to its setup repair,
+# and freed for hold repair, which wants their delay.
+set weak_repair_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1}
 proc bar_weak_buffers {} {
   set_dont_use $::weak_repair_buffers
 }
