@@ -12,6 +12,7 @@ source flow/common/routing.tcl
 source flow/common/clock.tcl
 source flow/fseq_top/views.tcl
 source flow/fseq_top/pin_grid.tcl
+source flow/fseq_top/partition_clock.tcl
 open_top_checkpoint $eco_from
 set_thread_count $route_thread_count
 set block [ord::get_db_block]
@@ -122,6 +123,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set origin [sram_pin_grid_origin [list $bank_master $descriptor_master] [lindex $routing_layers 0] $pin_edge_margin]
 global_route -grid_origin [list 0 $origin] -start_incremental
+
+# Partition clock pins that the routed tree left early get a chain of buffers each
+set clock_delays [delay_partition_clocks $partition_master core_clk core_clk slow \
+  [format $::env(PARTITION_LIB) slow] $clock_root_buffer $partition_clock_stage_delay \
+  $partition_clock_tolerance $eco_to]
+puts "ECO: $clock_delays buffers ahead of the partitions' clock pins"
 
 # Repair on the extracted parasitics. The wire values serve only the nets that the repair
 # makes or changes, and the detailed placer is started with every routed cell held.

@@ -195,3 +195,68 @@ proc hang_partition_clocks {partition_master clock_pin clock corner lib_file buf
   }
   return $chosen
 }
+
+# Partition clock pins on the routed tree
+# Routing moved the partitions' clock pins 0.2 to 0.4 ns earlier than the tree stage had hung them,
+# and the top's registers about 0.1 ns later (run 037). In each ECO round, a pin that arrives earlier
+# than its target (the top's mean arrival less the partition's insertion) by more than the tolerance
+# gets a chain of buffers beside it, one for each stage delay of the shortfall. The buffers are
+# placed at the pin for the legalizer; their nets are new, so the round routes them. Returns the
+# number of buffers added.
+proc delay_partition_clocks {partition_master clock_pin clock corner lib_file buffer_master stage_delay \
+    tolerance tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      set input [$mterm getName]
+    } else {
+      set output [$mterm getName]
+    }
+  }
+  set insertion [partition_insertion $lib_file $clock_pin]
+  set mean [mean_clock_arrival $clock $corner]
+  set target [expr {$mean - $insertion}]
+  set added 0
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    incr found
+    set name [$inst getName]
+    set arrival [get_property [get_pins $name/$clock_pin] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      error "delay_partition_clocks: no arrival at $name/$clock_pin"
+    }
+    set short [expr {$target - $arrival}]
+    set count 0
+    if {$short > $tolerance} {
+      set count [expr {int(round($short / $stage_delay))}]
+    }
+    puts [format "Partition clock: %s/%s at %.3f ns, target %.3f ns (mean %.3f less %.3f), %d buffers added" \
+      $name $clock_pin $arrival $target $mean $insertion $count]
+    if {$count == 0} continue
+    set sink [$inst findITerm $clock_pin]
+    set box [$sink getBBox]
+    set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sink_y [$box yMax]
+    set net [$sink getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create $block $master ${name}_${tag}_clock_delay_$i]
+      set next [odb::dbNet_create $block ${name}_${tag}_clock_delay_net_$i]
+      $next setSigType CLOCK
+      [$buffer findITerm $input] connect $net
+      [$buffer findITerm $output] connect $next
+      $buffer setLocation $sink_x $sink_y
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+    $sink disconnect
+    $sink connect $net
+    incr added $count
+  }
+  if {$found == 0} {
+    error "delay_partition_clocks: no instance of $partition_master"
+  }
+  return $added
+}

@@ -102,6 +102,11 @@ set trunk_rule clock_trunk
 # Delay of one buffer stage with its wire, slow corner, on the branch that takes each partition's
 # clock pin off the tree ahead of the top's registers
 set partition_clock_stage 0.25
+# After routing, each partition clock pin early by more than the tolerance (ns) gets one buffer of
+# the root's kind for each stage delay of the shortfall: the root's chain of sg13g2_buf_8 took 0.10
+# to 0.11 ns a stage at slow (run 037)
+set partition_clock_tolerance 0.1
+set partition_clock_stage_delay 0.11
 set cts_setup_margin 0.05
 # After the tree: slew repair down to half of Liberty's 2.5 ns limit, for the clock gates' enables
 # that the builder's moves left on long wires, then a capped setup pass with the built tree
