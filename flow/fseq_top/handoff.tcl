@@ -3,6 +3,7 @@
 # obstructions added to it, which sign-off would read as a partition abstract of its own.
 source flow/common/open.tcl
 source flow/fseq_top/views.tcl
+source flow/fseq_top/stripe_gaps.tcl
 
 set stage [expr {[info exists ::env(HANDOFF_PART)] ? $::env(HANDOFF_PART) : "read"}]
 if {$stage eq "write"} {
@@ -17,4 +18,7 @@ set block [ord::get_db_block]
 set insts [llength [$block getInsts]]
 set nets [llength [$block getNets]]
 puts "Hand-off database: $insts instances and $nets nets read with [file tail $::env(PARTITION_LEF)]"
+# The grid stage joins such gaps since run 038, whose grid was built before; here they are joined on
+# a database built without it, and none are found on one built with it
+puts "Hand-off database: [bridge_stripe_gaps TopMetal1] TopMetal1 stripe gaps joined"
 write_checkpoint handoff

@@ -62,7 +62,8 @@ $(fseq_top_BUILD)/padded_masters.txt: $(fseq_top_BUILD)/padded_masters.stamp
 # Physical stages
 $(eval $(call openroad_stage,fseq_top,floorplan,flow/fseq_top/floorplan.tcl,$(fseq_top_BUILD)/synth.v \
   $(fseq_top_BUILD)/padded_masters.txt $(fseq_top_EARLY_LEF) $(fseq_top_EARLY_LIBS) flow/fseq_top/pin_grid.tcl,EARLY))
-$(eval $(call openroad_stage,fseq_top,pdn,flow/fseq_top/pdn.tcl,$(fseq_top_BUILD)/floorplan.odb flow/common/stacks.tcl,EARLY))
+$(eval $(call openroad_stage,fseq_top,pdn,flow/fseq_top/pdn.tcl,$(fseq_top_BUILD)/floorplan.odb flow/common/stacks.tcl \
+  flow/fseq_top/stripe_gaps.tcl,EARLY))
 $(eval $(call openroad_stage,fseq_top,global_place,flow/fseq_top/global_place.tcl,$(fseq_top_BUILD)/pdn.odb \
   $(fseq_top_BUILD)/padded_masters.txt flow/common/scan.tcl,EARLY))
 $(eval $(call openroad_stage,fseq_top,place,flow/fseq_top/place.tcl,$(fseq_top_BUILD)/global_place.odb \
@@ -111,7 +112,8 @@ $(eval $(call content_stamp,$(fseq_top_BUILD)/eco2_def.stamp,$(fseq_top_BUILD)/e
 $(fseq_top_BUILD)/eco2.def: $(fseq_top_BUILD)/eco2_def.stamp
 	@$(RUN) $(fseq_top_BUILD)/eco2_def.log env $(fseq_top_ENV) HANDOFF_PART=write $(OPENROAD) -no_init -exit \
 	  flow/fseq_top/handoff.tcl
-$(eval $(call openroad_stage,fseq_top,handoff,flow/fseq_top/handoff.tcl,$(fseq_top_BUILD)/eco2.def))
+$(eval $(call openroad_stage,fseq_top,handoff,flow/fseq_top/handoff.tcl,$(fseq_top_BUILD)/eco2.def \
+  flow/fseq_top/stripe_gaps.tcl))
 $(eval $(call openroad_gui_stage,fseq_top,final,flow/fseq_top/final.tcl,$(fseq_top_BUILD)/handoff.odb \
   flow/common/extract.tcl))
 fseq_top_MODES := $(call setting,$(fseq_top_SETTINGS),view_modes)
