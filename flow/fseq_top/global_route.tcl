@@ -72,6 +72,12 @@ estimate_top_wires
 apply_padding
 set block [ord::get_db_block]
 
+# Reset trees sized by their loads on the placement's wire estimates (repair.tcl), before any
+# route: on run 038's placement this took the func-mode reset path from 5.76 to 4.12 ns. A cell
+# changed under the global routes' estimates leaves them inconsistent (EST-0104, run 038).
+estimate_parasitics -placement
+size_reset_trees RESET_B {{sg13g2_buf_4 0.06} {sg13g2_buf_8 0.15} {sg13g2_buf_16 1.0}} slow
+
 # Partition boundary: diodes go in before routing, so that the routes already reach them
 insert_boundary_diodes $partition_master $antenna_diode
 global_connect
@@ -119,10 +125,6 @@ if {$overflow > 0} {
 global_route -start_incremental
 estimate_parasitics -global_routing
 write_slack_summary $build/global_route_unrepaired_slack.txt
-# Reset trees sized by their loads on the global routes (repair.tcl): on run 038's placement this
-# took the func-mode reset path from 5.76 to 4.12 ns
-size_reset_trees RESET_B {{sg13g2_buf_4 0.06} {sg13g2_buf_8 0.15} {sg13g2_buf_16 1.0}} slow
-estimate_parasitics -global_routing
 bar_weak_buffers
 repair_design
 if {$late_repair_iterations > 0} {
