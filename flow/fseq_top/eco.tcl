@@ -13,6 +13,7 @@ source flow/common/clock.tcl
 source flow/fseq_top/views.tcl
 source flow/fseq_top/pin_grid.tcl
 source flow/fseq_top/partition_clock.tcl
+source flow/fseq_top/clock_leaves.tcl
 open_top_checkpoint $eco_from
 set_thread_count $route_thread_count
 set block [ord::get_db_block]
@@ -123,6 +124,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set origin [sram_pin_grid_origin [list $bank_master $descriptor_master] [lindex $routing_layers 0] $pin_edge_margin]
 global_route -grid_origin [list 0 $origin] -start_incremental
+
+# Clock leaves whose registers see a slow edge on the extracted parasitics get a buffer for each
+# group of registers: 0.18 ns at the slow corner stands for sign-off's 150 ps at the typical one
+# (259.9 ps typical against 352 ps slow on the worst pin of run 037), and groups span 100 um
+set leaf_buffers [buffer_slow_clock_leaves CLK 0.18 sg13g2_buf_8 100 $eco_to]
+puts "ECO: $leaf_buffers buffers on clock leaves"
 
 # Partition clock pins that the routed tree left early get a chain of buffers each
 set clock_delays [delay_partition_clocks $partition_master core_clk core_clk slow \

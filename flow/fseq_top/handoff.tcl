@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set insts [llength [$block getInsts]]
 set nets [llength [$block getNets]]
 puts "Hand-off database: $insts instances and $nets nets read with [file tail $::env(PARTITION_LEF)]"
-# The grid stage joins such gaps since run 038, whose grid was built before; here they are joined on
-# a database built without it, and none are found on one built with it
+# TopMetal1 stripe gaps under the minimum space, which the grid stage leaves (stripe_gaps.tcl), are
+# joined here on the routed database: nothing else uses TopMetal1
 puts "Hand-off database: [bridge_stripe_gaps TopMetal1] TopMetal1 stripe gaps joined"
 write_checkpoint handoff

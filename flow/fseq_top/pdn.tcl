@@ -2,7 +2,6 @@
 # to the SRAMs' Metal4 pins by Metal5 straps, and to the rails by stacks that keep off reserved tracks
 source flow/common/open.tcl
 source flow/common/stacks.tcl
-source flow/fseq_top/stripe_gaps.tcl
 source flow/fseq_top/views.tcl
 open_top_checkpoint floorplan
 set block [ord::get_db_block]
@@ -50,7 +49,6 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen -skip_trim
 build_rail_stacks [list $power_net $ground_net] TopMetal1
-puts "fseq_top: [bridge_stripe_gaps TopMetal1] TopMetal1 stripe gaps joined"
 
 # No supply shape on Metal5 within the clearance of a reserved track's centre
 set layer [$tech findLayer $reserved_layer]

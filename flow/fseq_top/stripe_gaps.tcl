@@ -3,8 +3,8 @@
 # build_rail_stacks replace the straight stacks with their patches. In the channel between two
 # partitions that left a TopMetal1 stripe cut in two with a gap of 1.23 um (TM1.b, minimum space
 # 1.64 um, run 037). Each pair of pieces of one net on the layer that share their width and leave a
-# gap below the layer's minimum space is joined by a piece across the gap. Returns the number of
-# pieces added.
+# gap below the layer's minimum space is joined by a piece across the gap. The hand-off stage
+# runs it on the routed database. Returns the number of pieces added.
 proc bridge_stripe_gaps {layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
