@@ -14,6 +14,7 @@ source flow/fseq_top/views.tcl
 source flow/fseq_top/pin_grid.tcl
 source flow/fseq_top/partition_clock.tcl
 source flow/fseq_top/clock_leaves.tcl
+source flow/fseq_top/reset_tree.tcl
 open_top_checkpoint $eco_from
 set_thread_count $route_thread_count
 set block [ord::get_db_block]
@@ -124,6 +125,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set origin [sram_pin_grid_origin [list $bank_master $descriptor_master] [lindex $routing_layers 0] $pin_edge_margin]
 global_route -grid_origin [list 0 $origin] -start_incremental
+
+# Reset trees sized by their extracted loads (reset_tree.tcl). On run 037's routed database this
+# took the worst func-mode reset path from 11.89 to 9.63 ns of arrival; in shift mode the reset
+# comes from the pin, which the flow does not time.
+size_reset_trees RESET_B {{sg13g2_buf_4 0.06} {sg13g2_buf_8 0.15} {sg13g2_buf_16 1.0}} slow
 
 # Clock leaves whose registers see a slow edge on the extracted parasitics get a buffer for each
 # group of registers: 0.18 ns at the slow corner stands for sign-off's 150 ps at the typical one

@@ -7,7 +7,6 @@ source flow/common/routing.tcl
 source flow/common/clock.tcl
 source flow/fseq_top/views.tcl
 source flow/fseq_top/repair.tcl
-source flow/fseq_top/reset_tree.tcl
 source flow/fseq_top/antenna.tcl
 source flow/fseq_top/pin_grid.tcl
 open_top_checkpoint cts
@@ -72,13 +71,6 @@ read_constraints
 estimate_top_wires
 apply_padding
 set block [ord::get_db_block]
-
-# Reset trees sized by their loads on the placement's wire estimates, before any route
-# (reset_tree.tcl): on run 038's placement this took the func-mode reset path from 5.76 to
-# 4.12 ns. A cell changed under the global routes' estimates leaves them inconsistent
-# (EST-0104, run 038).
-estimate_parasitics -placement
-size_reset_trees RESET_B {{sg13g2_buf_4 0.06} {sg13g2_buf_8 0.15} {sg13g2_buf_16 1.0}} slow
 
 # Partition boundary: diodes go in before routing, so that the routes already reach them
 insert_boundary_diodes $partition_master $antenna_diode

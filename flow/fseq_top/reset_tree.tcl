@@ -1,7 +1,8 @@
 # fseq_top reset trees sized by load
 # Fanout repair builds the reset's tree from the smallest buffer it may use, and after placement
 # sg13g2_buf_4 stages drove 0.18 to 0.37 pF at 1.1 to 1.8 ns each, with the test mux before them
-# at 0.45 pF (run 038). The flow times the reset from its retiming register in func mode, where
+# at 0.45 pF (run 038). The ECO rounds run it on the extracted parasitics: under the global routes'
+# estimates the changed cells left them inconsistent (EST-0104, run 038). The flow times the reset from its retiming register in func mode, where
 # that passes; in shift mode it comes from the pin 4.75 ns into the cycle (run 037: recovery
 # -3.616 ns), which the flow does not time. Every buffer between a driver and the asynchronous
 # reset pins of the registers takes the smallest of the listed masters whose load limit (pF)

@@ -72,8 +72,7 @@ $(eval $(call openroad_stage,fseq_top,cts,flow/fseq_top/cts.tcl,$(fseq_top_BUILD
   $(fseq_top_BUILD)/padded_masters.txt flow/common/clock.tcl flow/fseq_top/clock_entry.tcl flow/fseq_top/partition_clock.tcl \
   flow/fseq_top/repair.tcl,EARLY))
 $(eval $(call openroad_gui_stage,fseq_top,global_route,flow/fseq_top/global_route.tcl,$(fseq_top_BUILD)/cts.odb \
-  flow/common/routing.tcl flow/fseq_top/antenna.tcl flow/fseq_top/pin_grid.tcl flow/fseq_top/repair.tcl \
-  flow/fseq_top/reset_tree.tcl,EARLY))
+  flow/common/routing.tcl flow/fseq_top/antenna.tcl flow/fseq_top/pin_grid.tcl flow/fseq_top/repair.tcl,EARLY))
 
 # The top is routed on the early abstract's pins: route only if the final abstract has the same
 # outline and pins, and add the final abstract's obstructions to the partition in the route stage
@@ -97,7 +96,7 @@ $(fseq_top_BUILD)/route.spef: $(fseq_top_BUILD)/route_parasitics.stamp
 $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef): $(fseq_top_BUILD)/route.spef ;
 $(eval $(call openroad_stage,fseq_top,eco,flow/fseq_top/eco.tcl,$(fseq_top_BUILD)/route.odb \
   $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef) flow/common/routing.tcl flow/common/clock.tcl \
-  flow/fseq_top/pin_grid.tcl flow/fseq_top/partition_clock.tcl flow/fseq_top/clock_leaves.tcl))
+  flow/fseq_top/pin_grid.tcl flow/fseq_top/partition_clock.tcl flow/fseq_top/clock_leaves.tcl flow/fseq_top/reset_tree.tcl))
 $(eval $(call content_stamp,$(fseq_top_BUILD)/eco_parasitics.stamp,$(fseq_top_BUILD)/eco.odb \
   flow/fseq_top/parasitics.tcl flow/common/extract.tcl $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
 $(fseq_top_BUILD)/eco.spef: $(fseq_top_BUILD)/eco_parasitics.stamp
@@ -106,7 +105,7 @@ $(fseq_top_BUILD)/eco.spef: $(fseq_top_BUILD)/eco_parasitics.stamp
 $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef): $(fseq_top_BUILD)/eco.spef ;
 $(eval $(call openroad_stage,fseq_top,eco2,flow/fseq_top/eco2.tcl,$(fseq_top_BUILD)/eco.odb \
   $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef) flow/fseq_top/eco.tcl flow/common/routing.tcl flow/common/clock.tcl \
-  flow/fseq_top/pin_grid.tcl flow/fseq_top/partition_clock.tcl flow/fseq_top/clock_leaves.tcl))
+  flow/fseq_top/pin_grid.tcl flow/fseq_top/partition_clock.tcl flow/fseq_top/clock_leaves.tcl flow/fseq_top/reset_tree.tcl))
 $(eval $(call content_stamp,$(fseq_top_BUILD)/eco2_def.stamp,$(fseq_top_BUILD)/eco2.odb flow/fseq_top/handoff.tcl \
   $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
 $(fseq_top_BUILD)/eco2.def: $(fseq_top_BUILD)/eco2_def.stamp
