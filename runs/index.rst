@@ -325,3 +325,12 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - partition 0; top 0 router violations, sign-off drc 29,268 TM1.a and 1 TM1.b
      - partition 22,668; top 75,089 (final, without fill and 3,087 diodes)
      - top die 3,196.80 x 2,900.64 um, 67.48% of the core
+   * - `038 <038-top-closure-flow.rst>`__
+     - fseq_top
+     - top rebuilt from its floorplan with fitted wire estimates, reset trees sized by load, partition clock pins balanced and clock leaves buffered in the ECO rounds, 2.4 um TopMetal1; full sign-off with --record (FAIL: slack, electrical, levels; drc passes)
+     - -2.257 / -555.2 (placed, fitted estimates); -0.737 / -137.4 (global routes); -1.142 / -257.2 (routed, extracted, before repair); -2.368 / -674.3 after two ECO rounds (sign-off)
+     - +0.073 / +0.045 after two ECO rounds (sign-off); flat +0.073 / +0.045
+     - 0 (12.70 m)
+     - 0 router violations; sign-off drc and lvs pass
+     - 76,860 (final, without fill, decap and 2,558 diodes)
+     - 6,250,828 with the partitions (69%)
