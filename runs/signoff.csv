@@ -9,8 +9,24 @@ fseq_channel,excepted_endpoints,0
 fseq_channel,exceptions,4
 fseq_channel,hold_slack_ns,0.04573
 fseq_channel,period_ns,8.695
-fseq_channel,power_mw,21.5122
+fseq_channel,power_mw,21.5123
 fseq_channel,setup_slack_ns,0.029458
 fseq_channel,synth_cells,17558
 fseq_channel,timed_endpoints,23162
 fseq_channel,wire_length_um,1.62029e+06
+fseq_top,bench_cycles,46912
+fseq_top,bench_read_latency_cycles,9
+fseq_top,bench_sector_cycles,267
+fseq_top,cell_area_um2,1.79995e+06
+fseq_top,core_area_um2,9.00828e+06
+fseq_top,die_area_um2,9.26049e+06
+fseq_top,excepted_endpoints,27193
+fseq_top,exceptions,15
+fseq_top,hold_slack_ns,0.045278
+fseq_top,max_delays_ns,33.39
+fseq_top,period_ns,8.695
+fseq_top,power_mw,139.071
+fseq_top,setup_slack_ns,-2.36831
+fseq_top,synth_cells,46967
+fseq_top,timed_endpoints,79331
+fseq_top,wire_length_um,1.09399e+07
