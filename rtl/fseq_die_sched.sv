@@ -1,9 +1,9 @@
 // Die scheduler: one grant a cycle among the 64 descriptor slots, to the oldest ready descriptor at the
 // highest ready level, where ready means staged, above its die's ceiling and holding a queue credit.
-// Each slot's readiness is a register. Ahead of the clock edge every slot forms its next readiness twice
-// from the die state and this cycle's events, once for its die left alone (kept) and once for its die
-// granted (taken), and the grant loop only picks the winner through the priority matrix, compares the
-// winner's die with the slot's own and chooses between the two, with the winner's ceiling applied.
+// The held descriptors sit in a queue of 64 entries, packed at the front in grant order (level
+// descending, then intake order), so the winner is the first ready entry. An intake goes in behind
+// the last entry at or above its level, and a grant takes its entry out while the entries behind it
+// move up one, both in the same cycle.
 module fseq_die_sched
   import fseq_pkg::*;
 (
@@ -33,36 +33,32 @@ module fseq_die_sched
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int DIE_BITS = $clog2(GLOBAL_DIES);
   localparam int LEVEL_BITS = $clog2(LEVELS);
-  localparam int COPIES = 4;
-  localparam int ROWS_PER_COPY = SLOTS / COPIES;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int PREFIX_STAGES = $clog2(SLOTS);
 
-  // Slot state
-  // reach[l] is set when the slot holds a ceiling at or above level l.
+  // Queue entry
+  // reach[l] is set when the entry holds a ceiling at or above level l.
   typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
     logic host_read;
     logic [LEVEL_BITS-1:0] level;
     logic [DIE_BITS-1:0] die;
     logic [LEVELS-1:0] reach;
-  } fields_t;
+  } entry_t;
 
-  fields_t new_fields;
-  logic [DIE_BITS-1:0] new_die_index;
+  // Queue state, position 0 at the head
+  entry_t entry_q [SLOTS];
   logic [SLOTS-1:0] valid_q;
   logic [SLOTS-1:0] staged_q;
-  logic [SLOTS-1:0] host_read_q;
-  logic [LEVEL_BITS-1:0] level_q [SLOTS];
-  logic [DIE_BITS-1:0] die_q [SLOTS];
-  logic [LEVELS-1:0] reach_q [SLOTS];
+  logic [SLOTS-1:0] ready_q;
 
-  // Readiness, in four copies
-  // Every readiness bit feeds all 64 matrix rows, so each copy serves a quarter of them. Synthesis
-  // merges flops with the same data, so copies 1 and 3 hold the inverse, and copies 2 and 3 take
-  // their data from the same choice written in the other order (ready_swapped).
-  logic [SLOTS-1:0] ready_q [COPIES];
-  logic [SLOTS-1:0] ready_next;
-  logic [SLOTS-1:0] ready_swapped;
+  entry_t new_entry;
+  logic [DIE_BITS-1:0] new_die_index;
+  logic [SLOTS-1:0] staged_now;
   logic [SLOTS-1:0] ready_kept;
   logic [SLOTS-1:0] ready_taken;
+  logic [SLOTS-1:0] ready_source;
+  logic [SLOTS:0] ahead;
 
   // Die state
   // room[k] says that the die has at least 3 - k free queue entries once this cycle's dequeue is in.
@@ -74,27 +70,21 @@ module fseq_die_sched
   logic [LEVELS-1:0] blocked_kept [GLOBAL_DIES];
   logic [2:0] room [GLOBAL_DIES];
 
-  // Priority matrix, row i: the slots that go before slot i
-  logic [SLOTS-1:0] goes_before [SLOTS];
-
-  logic [SLOTS-1:0] new_slot_hit;
-  logic [SLOTS-1:0] write_slot;
-  logic [SLOTS-1:0] stage_slot;
+  logic [SLOTS-1:0] any_through;
+  logic [SLOTS-1:0] any_before;
   logic [SLOTS-1:0] win;
   logic grant_any;
   logic [DIE_BITS-1:0] grant_die_index;
   logic [GLOBAL_DIES-1:0] grant_die;
   logic [LEVELS-1:0] grant_set;
   logic [LEVELS-1:0] grant_reach;
-  logic [5:0] grant_slot_next;
+  logic [SLOT_BITS-1:0] grant_slot_next;
 
-  // Intake and staging decode
-  // new_valid comes late from the intake checks. The pair flops sit behind a clock gate that it
-  // opens, so their data take the slot decode without it.
-  assign new_slot_hit = {{(SLOTS-1){1'b0}}, 1'b1} << new_slot;
-  assign write_slot = {SLOTS{new_valid}} & new_slot_hit;
-  assign stage_slot = {{(SLOTS-1){1'b0}}, staged_valid} << staged_slot;
+  // The queue needs no clock gate, so scan_en is left unread. The port stays for the top's instance.
+  logic unused_scan_en;
+  assign unused_scan_en = scan_en;
 
+  // New descriptor
   always_comb begin
     new_die_index = '0;
     for (int d = 0; d < GLOBAL_DIES; d++) begin
@@ -102,103 +92,17 @@ module fseq_die_sched
     end
   end
 
-  assign new_fields.host_read = new_host_read;
-  assign new_fields.level = new_level;
-  assign new_fields.die = new_die_index;
+  assign new_entry.slot = new_slot;
+  assign new_entry.host_read = new_host_read;
+  assign new_entry.level = new_level;
+  assign new_entry.die = new_die_index;
 
   for (genvar l = 0; l < LEVELS; l++) begin : gen_new_reach
-    assign new_fields.reach[l] = new_holds_ceiling & (new_ceiling >= 2'(l));
-  end
-
-  // Slot registers
-  // Level, die, class and ceiling are written only on intake, so each slot keeps them behind its own
-  // clock gate rather than a hold mux.
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
-    logic fields_clock;
-    fields_t fields_q;
-
-    always_ff @(posedge core_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_q[i] <= 1'b0;
-        staged_q[i] <= 1'b0;
-      end else if (write_slot[i]) begin
-        valid_q[i] <= 1'b1;
-        staged_q[i] <= new_staged;
-      end else begin
-        if (win[i] && grant_enable) begin
-          valid_q[i] <= 1'b0;
-        end
-        if (stage_slot[i]) begin
-          staged_q[i] <= 1'b1;
-        end
-      end
-    end
-
-    fseq_clock_gate u_fields_gate (
-      .clock(core_clk),
-      .enable(write_slot[i]),
-      .scan_en(scan_en),
-      .gated_clock(fields_clock)
-    );
-
-    always_ff @(posedge fields_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        fields_q <= '0;
-      end else begin
-        fields_q <= new_fields;
-      end
-    end
-
-    assign host_read_q[i] = fields_q.host_read;
-    assign level_q[i] = fields_q.level;
-    assign die_q[i] = fields_q.die;
-    assign reach_q[i] = fields_q.reach;
-  end
-
-  // Priority matrix pairs
-  // One flop per pair i < j holds "j goes before i": j is at a higher level, or at the same level and
-  // older. Levels never change while a slot is valid, so the order is fixed at the later intake of
-  // the two, where the slot written now goes after every other slot at its level or above. Folding
-  // the level into the pairs keeps the level pick out of the grant loop. The flop resets to zero,
-  // not to a defined order, because a pair is read only while both slots are valid, and the later
-  // of their two intakes has then written it. The pairs share one clock gate that opens on any
-  // intake.
-  logic age_clock;
-  logic [SLOTS-1:0] at_or_above_new;
-
-  fseq_clock_gate u_age_gate (
-    .clock(core_clk),
-    .enable(new_valid),
-    .scan_en(scan_en),
-    .gated_clock(age_clock)
-  );
-
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_at_or_above
-    assign at_or_above_new[i] = (level_q[i] >= new_level);
-  end
-
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_order_row
-    assign goes_before[i][i] = 1'b0;
-    for (genvar j = i + 1; j < SLOTS; j++) begin : gen_order_pair
-      logic second_first_q;
-
-      always_ff @(posedge age_clock or negedge rst_n) begin
-        if (!rst_n) begin
-          second_first_q <= 1'b0;
-        end else if (new_slot_hit[i]) begin
-          second_first_q <= at_or_above_new[j];
-        end else if (new_slot_hit[j]) begin
-          second_first_q <= ~at_or_above_new[i];
-        end
-      end
-
-      assign goes_before[i][j] = second_first_q;
-      assign goes_before[j][i] = ~second_first_q;
-    end
+    assign new_entry.reach[l] = new_holds_ceiling & (new_ceiling >= 2'(l));
   end
 
   // Die state after this cycle's events
-  // Only a grant can still change it this cycle, and that is applied in each slot and in the die
+  // Only a grant can still change it this cycle, and that is applied in each entry and in the die
   // update below.
   for (genvar d = 0; d < GLOBAL_DIES; d++) begin : gen_die_kept
     assign clear_bits[d] = {LEVELS{evt_suspend[d]}} & ({{(LEVELS-1){1'b0}}, 1'b1} << evt_ceiling[2*d +: 2]);
@@ -218,21 +122,22 @@ module fseq_die_sched
 
   // Next readiness, kept and taken
   // The last credit of a die goes only to a host read. Taking a credit moves every threshold by one.
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_outcome
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_outcome
     logic [LEVELS-1:0] die_blocked;
     logic [2:0] die_room;
     logic able;
 
-    assign die_blocked = blocked_kept[die_q[i]];
-    assign die_room = room[die_q[i]];
-    assign able = valid_q[i] & (staged_q[i] | stage_slot[i]) & ~die_blocked[level_q[i]];
-    assign ready_kept[i] = able & (die_room[1] | (die_room[2] & host_read_q[i]));
-    assign ready_taken[i] = able & (die_room[0] | (die_room[1] & host_read_q[i]));
+    assign staged_now[k] = staged_q[k] | (staged_valid & (entry_q[k].slot == staged_slot));
+    assign die_blocked = blocked_kept[entry_q[k].die];
+    assign die_room = room[entry_q[k].die];
+    assign able = valid_q[k] & staged_now[k] & ~die_blocked[entry_q[k].level];
+    assign ready_kept[k] = able & (die_room[1] | (die_room[2] & entry_q[k].host_read));
+    assign ready_taken[k] = able & (die_room[0] | (die_room[1] & entry_q[k].host_read));
   end
 
-  // Readiness of the slot written now
+  // Readiness of the intake
   // The new die's registers and event bits are picked first and decoded after, so this path does
-  // not wait for the die flags that fan out to the 64 slots.
+  // not wait for the die flags that fan out to the 64 entries.
   logic [LEVELS-1:0] new_mask;
   logic [CREDIT_BITS-1:0] new_used;
   logic new_dequeue;
@@ -261,34 +166,37 @@ module fseq_die_sched
   assign new_kept = new_able & (new_room[1] | (new_room[2] & new_host_read));
   assign new_taken = new_able & (new_room[0] | (new_room[1] & new_host_read));
 
-  // Highest level, then oldest
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_win
-    logic [SLOTS-1:0] ready_row;
+  // First ready entry
+  // any_through[k] is set when a ready entry lies at position k or ahead of it. It is a prefix OR
+  // over the positions in six levels of two-input gates, which also gives every entry the
+  // "winner lies ahead" term of its shift without waiting for the one-hot winner.
+  logic [SLOTS-1:0] prefix [PREFIX_STAGES+1];
 
-    if ((i / ROWS_PER_COPY) % 2 == 0) begin : gen_true
-      assign ready_row = ready_q[i / ROWS_PER_COPY];
-    end else begin : gen_inverse
-      assign ready_row = ~ready_q[i / ROWS_PER_COPY];
-    end
+  assign prefix[0] = ready_q;
 
-    assign win[i] = ready_row[i] & ~|(ready_row & goes_before[i]);
+  for (genvar s = 0; s < PREFIX_STAGES; s++) begin : gen_prefix
+    assign prefix[s+1] = prefix[s] | (prefix[s] << (1 << s));
   end
+
+  assign any_through = prefix[PREFIX_STAGES];
+  assign any_before = any_through << 1;
+  assign win = ready_q & ~any_before;
 
   // Granted slot, die and ceiling
   // grant_set is the one bit of grant_reach that the winner's ceiling sets. Grant enable is applied
-  // here rather than to readiness, which keeps the static enable off the head of the grant loop.
+  // here and at the shift rather than to readiness, which keeps it off the head of the grant loop.
   always_comb begin
     grant_slot_next = '0;
     grant_die_index = '0;
     grant_reach = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      grant_slot_next = grant_slot_next | ({6{win[i]}} & 6'(i));
-      grant_die_index = grant_die_index | ({DIE_BITS{win[i]}} & die_q[i]);
-      grant_reach = grant_reach | ({LEVELS{win[i]}} & reach_q[i]);
+    for (int k = 0; k < SLOTS; k++) begin
+      grant_slot_next = grant_slot_next | ({SLOT_BITS{win[k]}} & entry_q[k].slot);
+      grant_die_index = grant_die_index | ({DIE_BITS{win[k]}} & entry_q[k].die);
+      grant_reach = grant_reach | ({LEVELS{win[k]}} & entry_q[k].reach);
     end
   end
 
-  assign grant_any = grant_enable & (|ready_q[0]);
+  assign grant_any = grant_enable & any_through[SLOTS-1];
   assign grant_die = {{(GLOBAL_DIES-1){1'b0}}, grant_any} << grant_die_index;
   assign grant_set = grant_reach & ~(grant_reach >> 1);
 
@@ -302,46 +210,88 @@ module fseq_die_sched
     end
   end
 
-  // Readiness update
-  // Each slot compares the granted die with its own. The winner itself drops out with its valid bit.
-  // The slot that new_slot points at also compares it with the new die and checks the new level,
-  // so the intake's readiness is decided in the slot rather than broadcast behind the compare. The
-  // operands are picked by the slot decode without new_valid, which arrives late, and the result is
-  // used only when the slot is written. The die_q leg of that pick never reaches an output, but it
-  // keeps the 64 compares apart, which synthesis would otherwise merge into one.
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_ready
+  // Readiness after the grant
+  // Each entry compares the granted die with its own. The winner's own value is never used, because
+  // the shift below always moves it out.
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_source
     logic die_granted;
     logic ceiling_blocks;
-    logic taken_final;
-    logic [DIE_BITS-1:0] intake_die;
-    logic [LEVEL_BITS-1:0] intake_level;
-    logic intake_die_granted;
-    logic intake_ready;
 
-    assign die_granted = grant_any & (grant_die_index == die_q[i]);
-    assign ceiling_blocks = grant_reach[level_q[i]];
-    assign taken_final = ready_taken[i] & ~ceiling_blocks & ~win[i];
+    assign die_granted = grant_any & (grant_die_index == entry_q[k].die);
+    assign ceiling_blocks = grant_reach[entry_q[k].level];
+    assign ready_source[k] = die_granted ? (ready_taken[k] & ~ceiling_blocks) : ready_kept[k];
+  end
 
-    assign intake_die = new_slot_hit[i] ? new_die_index : die_q[i];
-    assign intake_level = new_slot_hit[i] ? new_level : level_q[i];
-    assign intake_die_granted = grant_any & (grant_die_index == intake_die);
-    assign intake_ready = intake_die_granted ? (new_taken & ~grant_reach[intake_level]) : new_kept;
+  logic new_die_granted;
+  logic new_ready;
 
-    assign ready_next[i] = write_slot[i] ? intake_ready : (die_granted ? taken_final : ready_kept[i]);
-    assign ready_swapped[i] = die_granted ? (write_slot[i] ? intake_ready : taken_final) :
-                                            (write_slot[i] ? intake_ready : ready_kept[i]);
+  assign new_die_granted = grant_any & (grant_die_index == new_die_index);
+  assign new_ready = new_die_granted ? (new_taken & ~grant_reach[new_level]) : new_kept;
+
+  // Insertion point
+  // Levels fall along the queue, so the entries that stay ahead of the intake form a prefix, and
+  // each entry finds the point from its own compare and its neighbours'.
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_ahead
+    assign ahead[k] = valid_q[k] & (entry_q[k].level >= new_level);
+  end
+
+  assign ahead[SLOTS] = 1'b0;
+
+  // Queue update
+  // An entry takes the one behind it when the winner lies at or ahead of it and the intake goes
+  // further back, the one ahead of it when the intake lies ahead and the winner does not, and the
+  // intake when the point falls on it after the removal. The selects come from the prefix OR and
+  // the level compares, so only the readiness data wait for the granted die.
+  logic [SLOTS:0] valid_after;
+  logic [SLOTS:0] staged_after;
+  logic [SLOTS:0] ready_after;
+
+  assign valid_after = {1'b0, valid_q};
+  assign staged_after = {1'b0, staged_now};
+  assign ready_after = {1'b0, ready_source};
+
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_entry
+    localparam int BEHIND = (k + 1 < SLOTS) ? k + 1 : k;
+    localparam int FRONT = (k > 0) ? k - 1 : k;
+
+    logic ahead_front;
+    logic winner_through;
+    logic winner_before;
+    logic take_behind;
+    logic take_front;
+    logic take_new;
+    logic keep;
+    entry_t entry_next;
+
+    assign ahead_front = (k == 0) ? 1'b1 : ahead[FRONT];
+    assign winner_through = grant_enable & any_through[k];
+    assign winner_before = grant_enable & any_before[k];
+
+    assign take_behind = winner_through & (~new_valid | ahead[k+1]);
+    assign take_front = new_valid & ~ahead_front & ~winner_before;
+    assign take_new = new_valid & ((ahead[k] & ~ahead[k+1] & winner_through) |
+                                   (ahead_front & ~ahead[k] & ~winner_before));
+    assign keep = ~(take_behind | take_front | take_new);
+
+    assign entry_next = ({$bits(entry_t){take_behind}} & entry_q[BEHIND]) |
+                        ({$bits(entry_t){take_front}} & entry_q[FRONT]) |
+                        ({$bits(entry_t){take_new}} & new_entry) |
+                        ({$bits(entry_t){keep}} & entry_q[k]);
 
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
-        ready_q[0][i] <= 1'b0;
-        ready_q[1][i] <= 1'b1;
-        ready_q[2][i] <= 1'b0;
-        ready_q[3][i] <= 1'b1;
+        entry_q[k] <= '0;
+        valid_q[k] <= 1'b0;
+        staged_q[k] <= 1'b0;
+        ready_q[k] <= 1'b0;
       end else begin
-        ready_q[0][i] <= ready_next[i];
-        ready_q[1][i] <= ~ready_next[i];
-        ready_q[2][i] <= ready_swapped[i];
-        ready_q[3][i] <= ~ready_swapped[i];
+        entry_q[k] <= entry_next;
+        valid_q[k] <= (take_behind & valid_after[k+1]) | (take_front & valid_after[FRONT]) | take_new |
+                      (keep & valid_after[k]);
+        staged_q[k] <= (take_behind & staged_after[k+1]) | (take_front & staged_after[FRONT]) |
+                       (take_new & new_staged) | (keep & staged_after[k]);
+        ready_q[k] <= (take_behind & ready_after[k+1]) | (take_front & ready_after[FRONT]) |
+                      (take_new & new_ready) | (keep & ready_after[k]);
       end
     end
   end
@@ -369,7 +319,28 @@ module fseq_die_sched
     assert property (@(posedge core_clk) disable iff (!rst_n) !(grant_die[d] && used_q[d] == CREDIT_BITS'(QUEUE_DEPTH)));
   end
 
+  // Queue invariants
+  logic [SLOTS-1:0] held_slots;
+  logic slot_twice;
+
+  always_comb begin
+    held_slots = '0;
+    slot_twice = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_twice = slot_twice | (valid_q[k] & held_slots[entry_q[k].slot]);
+      held_slots = held_slots | (SLOTS'(valid_q[k]) << entry_q[k].slot);
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(|(valid_q[SLOTS-1:1] & ~valid_q[SLOTS-2:0])));
+  assert property (@(posedge core_clk) disable iff (!rst_n) !slot_twice);
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(|(ready_q & ~valid_q)));
+
+  for (genvar k = 1; k < SLOTS; k++) begin : gen_sorted
+    assert property (@(posedge core_clk) disable iff (!rst_n) !(valid_q[k] && entry_q[k].level > entry_q[k-1].level));
+  end
+
   // Intake only into a free slot
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(new_valid && valid_q[new_slot]));
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(new_valid && held_slots[new_slot]));
 
 endmodule
