@@ -40,6 +40,9 @@ step early-top signoff run signoff/fseq_top.toml --early build/fseq_top/synth.v 
 # The project's own model and unit tests
 step ecc-model python3 model/test_fseq_ecc.py
 step ecc-unit-bench make bch-tb
+step sched-unit-bench make sched-tb
+step sched-lockstep make sched-lockstep
+step sched-lockstep-fails make test-sched-lockstep
 step rule-check-test make test-rules
 step script-tests make test-scripts
 
