@@ -160,38 +160,42 @@ Edge   Step
 8      PHY transmit register holds the read command
 ====== ===================================================================
 
-The scheduler's grant loop is the critical path of the top. Each slot keeps its die in four bits
-and its level in two. The priority matrix holds one flop per slot pair that says which of the two
-goes first, by level and then by age. Levels do not change while a slot is valid, so the pair is
-written once, at the later intake, and the loop needs no separate level pick. A slot wins when it
-is ready and no ready slot goes before it.
+The scheduler's grant loop is the critical path of the top. The descriptors that the scheduler
+holds sit in a queue of 64 entries, packed at the front in grant order: highest level first, then
+intake order. Each entry keeps its slot number (6 bits), level (2), die (4), ceiling reach (4), a
+host-read flag, a staged flag and its readiness. In that order the winner is simply the first ready
+entry. A prefix OR over the positions, six levels of two-input gates, tells each entry whether a
+ready entry lies ahead of it, and the winner is the ready entry with none ahead. Its slot number,
+die and ceiling reach are gathered by a one-hot AND-OR.
 
-Readiness itself is a register per slot. Before the clock edge, each slot works out its next
+An intake goes in behind the last entry at or above its level. Levels fall along the queue, so the
+entries that stay ahead of the intake form a prefix, and each entry learns from its own level
+compare and its neighbours' whether the intake lands on it, ahead of it or behind it. A grant takes
+its entry out and the entries behind it move up one. Each entry's next value is therefore one of
+four: the entry behind, its own, the entry ahead, or the new descriptor. The choice needs only the
+prefix OR and the level compares, not the one-hot winner. For example, with levels 3, 2, 2 and 1
+at positions 0 to 3, a level-2 intake and position 1 granted in the same cycle, position 1 takes
+the entry behind it, position 2 takes the intake and position 3 keeps its own, which leaves 3, 2,
+2 (the intake), 1.
+
+Readiness itself is a register per entry. Before the clock edge, each entry works out its next
 readiness twice from the die state and this cycle's events: once for its die left alone (kept), and
 once for its die granted (taken), where the grant takes one queue credit. The loop then runs from
-the readiness flops through the matrix to the winner, gathers the winner's die and ceiling reach,
-compares that die with the slot's own in every slot, and picks the taken or the kept value. A taken
-value is also cleared when the winner's ceiling reaches the slot's level, and the winner clears its
-own. For example, when slot 40 on die 5 wins with a ceiling of 2, a level-2 read waiting on die 5
-sees its next readiness fall even though it had a credit, while a read on die 6 keeps its value.
-The die's credit count and ceiling mask are updated in the same cycle, so the next selection sees
-both, and the grant order is that of the scheduling rules cycle for cycle.
+the readiness flops through the prefix OR to the winner, gathers the winner's die and ceiling reach,
+compares that die with each entry's own, picks the taken or the kept value, and moves it with its
+entry through the four-way select. A taken value is also cleared when the winner's ceiling reaches
+the entry's level. For example, when the entry of slot 40 on die 5 wins with a ceiling of 2, a
+level-2 read waiting on die 5 sees its next readiness fall even though it had a credit, while a
+read on die 6 keeps its value. The die's credit count and ceiling mask are updated in the same
+cycle, so the next selection sees both, and the grant order is that of the scheduling rules cycle
+for cycle.
 
-A slot written in this cycle gets its readiness from the new die's own registers and event bits,
-picked by the new die and decoded after the pick, rather than from the die flags that fan out to
-the 64 slots. Whether the new die is granted in the same cycle is decided in the slot that
-``new_slot`` points at, which makes a second compare of the winner's die, with the new die in place
-of its own, and checks the winner's ceiling against the new level. The operands are picked by the
-slot decode without ``new_valid``, which arrives late, and the result is used only when the slot
-is written. No broadcast then follows the compare. The slot's own die on the other leg of that pick
-never reaches an output, but it keeps the 64 compares apart, which synthesis would otherwise merge
-into one with the broadcast behind it.
-
-Each readiness bit feeds every row of the matrix, so it is registered four times, and each copy
-serves 16 rows. Synthesis merges flops that hold the same data, so two of the copies are kept
-inverted and two take their data from the same choice written with the intake mux inside the grant
-mux. The pair flops are written behind a clock gate that ``new_valid`` opens, so their data take
-the slot decode without ``new_valid``, which arrives late from the intake checks. No stage can be
+The intake's readiness comes from the new die's own registers and event bits, picked by the new die
+and decoded after the pick, rather than from the die flags that fan out to the 64 entries. Whether
+the new die is granted in the same cycle takes one more compare of the winner's die, and that
+result is the one late bit that goes to every entry besides the winner's die, reach and grant.
+Staging compares ``staged_slot`` with each entry's slot number. Every entry can move on a grant, so
+the queue flops take a plain select and the scheduler has no clock gate left. No stage can be
 added to this loop without breaking either the read latency or the scheduling rules.
 
 Floorplan

@@ -87,8 +87,9 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   there and the RTL is run 038's again, the change kept as a patch. The record's analysis of run
   038's ECO rounds: 67 nets grew by over 30% in the reroutes, and the worst one kept its pins and
   places and went from 238 to 703 um. The top's ECO now repairs slew and capacitance with margins
-  (not yet run). The next attempt at the grant loop should cut the matrix's wiring (the record
-  names one way).
+  (not yet run). The scheduler's matrix has since given way to a queue kept in grant order, with
+  the winner found by a prefix OR (the plan, Read latency). It matches the matrix version cycle
+  for cycle in a lockstep bench (`make sched-lockstep`), and the top has not been rebuilt with it.
 - The top's setup timing (run 038): -2.368 ns (TNS -672.8 ns) on 416 endpoints, in the die
   scheduler's grant loop (the ready vector, the die masks and credits, the age pairs) and in the
   crossbar's bound, busy and complete flags. Detail-routed before the ECO rounds the top read
