@@ -2035,6 +2035,30 @@ module fseq_tb;
     op_read(8, row_b, 0, 1, 0, 1'b0, slot);
     wait_quiet(20000, "staging order read back");
 
+    // Every slot in use, with twelve host programs submitted last, as many as staging holds, so
+    // that the last program data arrive while the queue drains. Each die must run its three reads,
+    // then its program or erase, each exactly once.
+    for (int g = 0; g < die_total; g++) begin
+      burst_from[g] = die_log[g].size();
+      burst_row[g] = (g < 4) ? next_scratch_row(g) : next_fresh_row(g);
+    end
+    csr_write_reg(REG_CTRL, 32'h2);
+    for (int r = 0; r < 3; r++)
+      for (int g = 0; g < die_total; g++)
+        op_read(g, 20'h00100 + 20'(r), 0, 0, 1, r < 2, slot);
+    for (int g = 0; g < 4; g++)
+      op_erase(g, burst_row[g], 1, 1'b0, slot);
+    for (int g = 4; g < die_total; g++)
+      op_program(g, burst_row[g], 0, 0, 1, 0, 1'b0, slot);
+    while (cmd_queue.size() != 0)
+      @(posedge core_clk);
+    csr_write_reg(REG_CTRL, 32'h3);
+    wait_quiet(40000, "programs submitted last");
+    for (int g = 0; g < die_total; g++) begin
+      expected = $sformatf(" R00100 R00101 R00102 %s%05h", (g < 4) ? "E" : "P", burst_row[g]);
+      expect_sequence(g, burst_from[g], expected, $sformatf("programs submitted last, die %0d", g));
+    end
+
     // Every slot waits with grants off, all background reads older than all host reads at one
     // level. Each die must serve its four reads in age order once grants resume.
     for (int g = 0; g < die_total; g++) begin
