@@ -120,8 +120,13 @@ foreach net [$block getNets] {
 # The global router starts from the routed nets, with the settings of global_route.tcl
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
 add_macro_obstructions $sram_blocked_layers
+
+# The main route filled its gcells up to these adjustments, so the session's router took the
+# rerouted nets round them: on run 038 a two-pin net of the worst path got a 703 um guide for pins
+# 223 um apart, in open standard-cell rows. The session keeps half the adjustment on Metal2 and
+# Metal3 and none above, and the detailed router fits the wires into the real tracks.
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer [expr {$layer in {Metal2 Metal3} ? $adjustment / 2.0 : 0.0}]
 }
 set origin [sram_pin_grid_origin [list $bank_master $descriptor_master] [lindex $routing_layers 0] $pin_edge_margin]
 global_route -grid_origin [list 0 $origin] -start_incremental
