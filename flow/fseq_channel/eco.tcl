@@ -9,6 +9,7 @@ source flow/common/reports.tcl
 source flow/common/routing.tcl
 source flow/common/clock.tcl
 source flow/common/reset_tree.tcl
+source flow/fseq_channel/test_reset.tcl
 open_checkpoint $eco_from
 set_thread_count $route_thread_count
 set block [ord::get_db_block]
@@ -149,6 +150,10 @@ puts "ECO: $slew_buffers buffers at the drivers of [dict size $slow] slow nets"
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_utilization $max_utilization -verbose
 insert_hold_delay_cells $eco_hold_margin $hold_delay_cells eco_hold
+
+# Hold delays on the reset pin's shared path move onto the retiming flop's branch (test_reset.tcl)
+set moved_delays [move_shared_reset_delays rst_n sg13g2_dlygate* sg13g2_mux2*]
+puts "ECO: $moved_delays delay cells moved off the test mux's reset path"
 write_slack_summary $build/${eco_to}_repaired_slack.txt
 puts "ECO: [slew_violations] slew violations after repair"
 
