@@ -183,17 +183,38 @@ module fseq_die_sched
   assign win = ready_q & ~any_before;
 
   // Granted slot, die and ceiling
-  // grant_set is the one bit of grant_reach that the winner's ceiling sets. Grant enable is applied
-  // here and at the shift rather than to readiness, which keeps it off the head of the grant loop.
-  always_comb begin
-    grant_slot_next = '0;
-    grant_die_index = '0;
-    grant_reach = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      grant_slot_next = grant_slot_next | ({SLOT_BITS{win[k]}} & entry_q[k].slot);
-      grant_die_index = grant_die_index | ({DIE_BITS{win[k]}} & entry_q[k].die);
-      grant_reach = grant_reach | ({LEVELS{win[k]}} & entry_q[k].reach);
+  // Each bit is a reduction over its column of the queue, which synthesis builds as a balanced tree;
+  // an OR accumulated entry by entry stayed a chain of 64 through mapping. grant_set is the one bit
+  // of grant_reach that the winner's ceiling sets. Grant enable is applied here and at the shift
+  // rather than to readiness, which keeps it off the head of the grant loop.
+  for (genvar b = 0; b < SLOT_BITS; b++) begin : gen_grant_slot
+    logic [SLOTS-1:0] column;
+
+    for (genvar k = 0; k < SLOTS; k++) begin : gen_column
+      assign column[k] = entry_q[k].slot[b];
     end
+
+    assign grant_slot_next[b] = |(win & column);
+  end
+
+  for (genvar b = 0; b < DIE_BITS; b++) begin : gen_grant_die
+    logic [SLOTS-1:0] column;
+
+    for (genvar k = 0; k < SLOTS; k++) begin : gen_column
+      assign column[k] = entry_q[k].die[b];
+    end
+
+    assign grant_die_index[b] = |(win & column);
+  end
+
+  for (genvar l = 0; l < LEVELS; l++) begin : gen_grant_reach
+    logic [SLOTS-1:0] column;
+
+    for (genvar k = 0; k < SLOTS; k++) begin : gen_column
+      assign column[k] = entry_q[k].reach[l];
+    end
+
+    assign grant_reach[l] = |(win & column);
   end
 
   assign grant_any = grant_enable & any_through[SLOTS-1];
