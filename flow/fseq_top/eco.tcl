@@ -72,6 +72,11 @@ proc slow_nets {} {
         dict set nets [[$iterm getNet] getName] $pin
       }
     }
+    foreach port [[$iterm getNet] getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        dict set nets [[$iterm getNet] getName] $port
+      }
+    }
   }
   return $nets
 }
@@ -201,7 +206,8 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # repair_design sees no wire on a changed net here (EST-0027) and leaves some long nets over
 # the slew limit. Each slow net that it left as it was gets a buffer next to its driver, which
-# then drives the long wire.
+# then drives the long wire. The driver may be an input port that placement left unbuffered
+# (test_mode, 4.3 mm to the four partitions, 3.0 ns of slew at sign-off on run 040).
 set slew_buffer sg13g2_buf_4
 set slew_buffers 0
 dict for {name driver} $slow {
