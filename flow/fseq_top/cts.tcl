@@ -64,10 +64,12 @@ estimate_parasitics -placement
 if {$cts_setup_iterations > 0} {
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $place_repair_tns \
     -max_iterations $cts_setup_iterations -max_utilization $max_utilization -verbose
-  repair_without_chains placement $chain_length $cts_setup_margin $place_repair_tns $cts_setup_iterations \
-    $max_utilization
 }
 write_slack_summary $build/cts_setup_slack.txt
+
+# Rebuffer chains are taken out only in placement. After the tree, remove_buffers took out 102
+# buffers for 29 named chain cells, and the repair without new buffers that follows left the worst
+# slack at -2.908 ns, where setup repair had reached -0.654 ns (run 040).
 
 # Hold at both corners with both views of every macro loaded
 free_weak_buffers

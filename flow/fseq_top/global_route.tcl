@@ -124,9 +124,8 @@ repair_design
 if {$late_repair_iterations > 0} {
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $place_repair_tns \
     -max_iterations $late_repair_iterations -max_utilization $max_utilization -verbose
-  repair_without_chains global_routing $chain_length $cts_setup_margin $place_repair_tns $late_repair_iterations \
-    $max_utilization
 }
+# Rebuffer chains stay, as after the tree (cts.tcl)
 # Hold repair is capped by passes (-max_iterations does not bound it): on run 029's routes it held
 # one scan input at -0.265 ns for 1,000 passes while it kept adding buffers elsewhere, with the hold
 # TNS standing at -1.09 ns
