@@ -343,3 +343,30 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - partition 0 router violations
      - top 57,668 in synthesis
      - not recorded
+   * - `040 <040-collapsing-queue-and-eco-routing.rst>`__
+     - fseq_top
+     - matrix RTL: two ECO rounds from run 038's routed database with the incremental route's adjustments halved, final database, GDS and views, full sign-off (ae7ba95)
+     - -1.313 / -307.6 (sign-off, 522 endpoints); flow: round 1 -1.440 / -364.5, final -1.313 / -309.2 (run 038: -1.721, -2.368)
+     - +0.060 / +0.043 (flow and sign-off)
+     - 0 (run 038's routes)
+     - 0 router violations; sign-off drc not finished (one deck killed for memory), lvs passes on the GDS streamed again with the new partition
+     - as run 038
+     - as run 038
+   * - `040 <040-collapsing-queue-and-eco-routing.rst>`__
+     - fseq_channel
+     - ECO rounds from run 037's routed database with the reset delay cell off the test path, sign-off (b6ce156)
+     - +0.030 / 0 (sign-off); flow final +0.031
+     - +0.217 / +0.045 (sign-off hold +0.045)
+     - 0 (run 037's routes)
+     - 0 router violations; sign-off drc and lvs pass
+     - as run 037
+     - as run 037
+   * - `040 <040-collapsing-queue-and-eco-routing.rst>`__
+     - fseq_top
+     - the scheduler as a collapsing queue with column trees (c38e5d1), from synthesis; detailed route stopped at 123 violations after 15 iterations
+     - -0.598 / -189.0 (placed), -0.744 / -155.8 (clock tree), -0.750 / -47.5 (global routes, repaired); chained-OR version -1.688 (placed), -1.617 (global routes)
+     - +0.114 / +0.048 (clock tree); -0.023 / -0.092 (global routes, left to the ECO)
+     - 0 (10.11 m)
+     - 123 router violations, not converged
+     - 38,064 in synthesis, 10,957 flops
+     - 1,543,377 in synthesis

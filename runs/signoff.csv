@@ -2,31 +2,31 @@ name,figure,value
 fseq_channel,bench_cycles,46912
 fseq_channel,bench_read_latency_cycles,9
 fseq_channel,bench_sector_cycles,267
-fseq_channel,cell_area_um2,445252
+fseq_channel,cell_area_um2,445243
 fseq_channel,core_area_um2,926015
 fseq_channel,die_area_um2,949996
 fseq_channel,excepted_endpoints,0
 fseq_channel,exceptions,4
-fseq_channel,hold_slack_ns,0.047703
+fseq_channel,hold_slack_ns,0.045321
 fseq_channel,period_ns,8.695
-fseq_channel,power_mw,21.5084
-fseq_channel,setup_slack_ns,0.036307
+fseq_channel,power_mw,21.508
+fseq_channel,setup_slack_ns,0.03028
 fseq_channel,synth_cells,17558
 fseq_channel,timed_endpoints,23162
-fseq_channel,wire_length_um,1.62179e+06
+fseq_channel,wire_length_um,1.62187e+06
 fseq_top,bench_cycles,46912
 fseq_top,bench_read_latency_cycles,9
 fseq_top,bench_sector_cycles,267
-fseq_top,cell_area_um2,1.79995e+06
+fseq_top,cell_area_um2,1.7992e+06
 fseq_top,core_area_um2,9.00828e+06
 fseq_top,die_area_um2,9.26049e+06
 fseq_top,excepted_endpoints,27193
 fseq_top,exceptions,15
-fseq_top,hold_slack_ns,0.045278
+fseq_top,hold_slack_ns,0.026836
 fseq_top,max_delays_ns,33.39
 fseq_top,period_ns,8.695
-fseq_top,power_mw,139.071
-fseq_top,setup_slack_ns,-2.36831
+fseq_top,power_mw,139.04
+fseq_top,setup_slack_ns,-1.31323
 fseq_top,synth_cells,46967
 fseq_top,timed_endpoints,79331
-fseq_top,wire_length_um,1.09399e+07
+fseq_top,wire_length_um,1.09135e+07

@@ -9,118 +9,106 @@ staging crossbar with its four 512x64 banks.
 
 ![fseq_channel after its routed ECO: the two sector-buffer SRAMs on the west side of the middle band, logic above, below and in the east column](runs/fseq_channel_routed.png)
 
-The picture shows the channel partition of run 020 (`runs/index.rst`), 770.40 x 1,233.12 um,
-routed, repaired by two ECO rounds on the routed database and signed off, with its GDS, LEF
-abstract and per-corner Liberty built. It was built again from a clean folder with the same figures
-and SIGNOFF PASS in runs 035 and 037. The top level, 3,196.80 x 2,900.64 um with the four
-partitions in a row below its band, reached GDS in run 037 and was rebuilt in run 038 with fitted
-wire estimates, reset trees sized by load, partition clock pins balanced after routing, buffered
-clock leaves and 2.4 um TopMetal1 stripes. Its full sign-off in run 038 fails only setup timing (the
-die scheduler's grant loop, -2.368 ns) and electrical limits (two pins of one gate over the slew
-limit, one SRAM output over its capacitance); drc passes. Its levels check failed on the
-partition's run 037 report, which predates the crossbar change; the partition's sign-off run
-again on the same commit passes (SIGNOFF PASS, 28 checks), and the top's levels check alone then
-passes. Its routed picture, after two
-ECO rounds, is `runs/fseq_top_routed.png`. In run 039 the partition was rebuilt from its routed
-database of run 037 with its reset tree sized in its ECO rounds and signed off again, and a change to the
-scheduler's priority matrix was tried on the top and taken out again (see Status).
+The picture shows the channel partition, 770.40 x 1,233.12 um, routed, repaired by two ECO rounds
+on the routed database and signed off, with its GDS, LEF abstract and per-corner Liberty built
+(runs 020 to 040). The top level, 3,196.80 x 2,900.64 um with the four partitions in a row below
+its band, reached GDS in runs 037, 038 and 040; its routed picture is `runs/fseq_top_routed.png`
+(run 040, after two ECO rounds). In run 040 the top was taken again from run 038's routed database with changed ECO
+rounds: its sign-off fails setup (-1.313 ns, against -2.368 ns in run 038), two electrical items
+and one lvs item that the run itself caused (see Status). The partition's reset delay cell left
+the test path and the partition was signed off again. The die scheduler's priority matrix was then
+replaced by a collapsing queue, which is in the RTL on main; the top with it was built from
+synthesis in run 040 (see Status for the stage it reached).
 
 ## Targets and results
 
-Figures come from the runs in `runs/index.rst`. Run 039 is the partition rebuilt from run 037's
-routed database with its reset buffers sized in the ECO rounds (5e64fb8, signed off; the later
-rebuilds with the tree rebuilt failed electrical and were set back), and the top's RTL trial,
-stopped. Run 038 is the top rebuilt from its floorplan on
-the RTL of 7ebb073 with the partition of run 037: the stages up to the clock tree on the flow of
-c3e392f, global routing and every later stage on that of 244b973, and its full sign-off (with
-`--record`) on the configuration of 244b973. Run 037 is both levels built by make from a clean
-folder on the RTL of 48c1fe5; the partition's figures there equal run 020's (flow 13de60e, signed
-off with the configuration of 18802e9). The partition's RTL has not changed since. Run 021 is a
-trunk trial, runs 027 and 029 the top's tree and global route with the trunk rule, runs 006 and 009
-the bench sweep and the floorplan on older commits.
+Figures come from the runs in `runs/index.rst`. Run 040 is three things. First, the top taken
+again from run 038's routed database through ECO rounds whose incremental route keeps half the
+layer adjustment on Metal2 and Metal3 and none above, on the RTL of run 038, with its full
+sign-off (with `--record`) on ae7ba95. Second, the partition rebuilt from run 037's routed database
+with its reset delay cell off the test path, signed off with `--record` on b6ce156. Third, the top
+with the scheduler's collapsing queue (the RTL on main), built from synthesis on the flow of
+c38e5d1. Run 038 is the top rebuilt from its floorplan on the RTL of 7ebb073. Run 037 is both
+levels built by make from a clean folder on the RTL of 48c1fe5. The partition's RTL has not changed
+since then. Run 021 is a trunk trial, runs 027 and 029 the top's tree and global route with the
+trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.036 ns (sign-off, run 039, 5e64fb8); top -2.368 ns after two ECO rounds (sign-off, 416 endpoints: the scheduler's ready vector, die masks and credits, and the crossbar's flags), -1.142 ns detail-routed before them | 037, 038 |
-| placed setup slack, both levels | >= -0.43 ns | partition -0.030 ns; top -2.257 ns on the fitted estimates (-0.255 ns on the platform's in run 037) | 037, 038 |
-| hold slack, slow and fast corners | >= 0 | partition +0.217 / +0.048 ns (flow, run 039; sign-off +0.048); top +0.073 / +0.045 ns (flow and sign-off); flat across the levels +0.073 / +0.045 ns | 038, 039 |
-| slew, capacitance, fanout | kit limits | partition 0 over (worst slew 2.497 ns against 2.507); top 2 slew pins of one `nand4_1` at 2.57 ns and one SRAM output at 65.78 fF against 64 fF, slow corner | 037, 038 |
+| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.030 ns (sign-off); top -1.313 ns after two ECO rounds (sign-off, 522 endpoints, the scheduler's readiness loop of the matrix RTL), -2.368 ns in run 038; top with the queue: -0.750 ns after global-route repair, not yet detail-routed to the end | 040 |
+| placed setup slack, both levels | >= -0.43 ns | partition -0.030 ns; top with the queue -0.598 ns (matrix RTL: -2.257 ns) | 037, 040 |
+| hold slack, slow and fast corners | >= 0 | partition +0.217 / +0.045 ns (flow; sign-off +0.045); top +0.060 / +0.043 ns (flow; sign-off +0.027); flat across the levels +0.060 / +0.043 ns | 040 |
+| slew, capacitance, fanout | kit limits | partition 0 over; top: `test_mode` (a port-driven net of 4.3 mm) at 3.035 ns of slew against 2.507 on 3 diode pins, and one flop output at 300.7 fF against 300 fF, slow corner (run 038's two misses are gone) | 040 |
 | cells, partition | planned 16,000, size limit 48,000 | 17,558 in synthesis (16,199 without buffers and ties), `QUEUE_DEPTH` 3 | 037 |
-| cells, top | planned 16,000, size limit 48,000 | 46,967 in synthesis | 038 |
-| placed cells, all levels | about 80,000 | 4 x 22,668 (partition, final) + 76,860 (top, final) = 167,532, without fill, decap and 2,558 + 4 x 77 antenna diodes | 037, 038 |
+| cells, top | planned 16,000, size limit 48,000 | 38,064 in synthesis with the queue (46,967 with the matrix) | 040 |
+| placed cells, all levels | about 80,000 | 4 x 22,668 (partition, final) + 76,860 (top with the matrix, final) = 167,532, without fill, decap and antenna diodes | 037, 038 |
 | partition utilization at floorplan | 56% | 56.04% (64.65% final) | 037 |
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 037 |
 | channels between partitions | <= 25 um | 24.96 um | 038 |
-| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off drc and lvs pass | 037, 038 |
-| top global route overflow | 0 | 0 with every trunk at the plain width, 12.70 m of wire; with the trunk rule kept, not converged | 038, 027 |
-| sector cycles at the PHY, worst channel | <= 267 | 267 (bench run; 268 on one seed of a 64-seed sweep) | 006, 037 |
-| host read to its PHY command | <= 10 cycles | 9 | 006, 037 |
+| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off lvs passes on the GDS streamed again with the new partition; sign-off drc did not finish in run 040 (one deck killed for memory) and passed in run 038; the top with the queue stopped at 123 router violations | 040 |
+| top global route overflow | 0 | 0 with every trunk at the plain width, 10.11 m of wire with the queue (12.70 m with the matrix); with the trunk rule kept, not converged | 040, 027 |
+| sector cycles at the PHY, worst channel | <= 267 | 267 (bench run, on the queue as on the matrix; 268 on one seed of a 64-seed sweep) | 006, 040 |
+| host read to its PHY command | <= 10 cycles | 9 | 006, 040 |
 | static IR drop | 1.2% partition, 0.8% top, 2% in all | partition 0.10% / 0.08% (VDD / VSS, fed at the top's vias); top 0.22% / 0.68% (fed at its TopMetal2 pins); sum 0.32% / 0.75% (`scripts/ir_drop_sum.py`) | 037, 038 |
-| rule check: reserved tracks, clock trunks, padding | 0, 0, 0 | partition 0, 7,970.2 um, 0; top 0, 340,143.0 um (all 2,259 trunks at the plain width), 0 | 037, 038 |
-| clock skew and insertion at the partition boundary | within 0.25 ns | partition registers -0.150 to -0.078 ns from the top's at the slow corner, -0.002 to +0.017 ns at the fast (flat timing); insertion 1.92 ns slow, 0.81 ns fast | 038 |
-| mutants caught | 26 of 30, 14 of 20 | partition 26/30 and 18/20; top passes sign-off's bars (bench of 12 runs) | 037, 038 |
-| coverage, lines and branches | 90% | partition 97.2% / 95.6%; top passes sign-off's bars | 037, 038 |
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL (run 038: 27 passed; slack, electrical and levels fail) | 037, 038 |
+| rule check: reserved tracks, clock trunks, padding | 0, 0, 0 | partition 0, 7,970.2 um, 0; top 0, 330,152.7 um (all 2,259 trunks at the plain width), 0 | 037, 040 |
+| clock skew and insertion at the partition boundary | within 0.25 ns | partition registers -0.160 to +0.014 ns from the top's (flat timing, slow and fast); insertion 1.91 ns slow, 0.81 ns fast | 040 |
+| mutants caught | 26 of 30, 14 of 20 | partition 26/30 and 18/20; top with the queue 26/30 and 19/20 | 037, 040 |
+| coverage, lines and branches | 90% | partition 97.2% / 95.6%; top with the queue 98.7% / 97.9% | 037, 040 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (run 040, 28 checks); top FAIL (run 040, matrix RTL: slack, electrical and one lvs item fail, drc not finished) | 040 |
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review
 table, the Murphi models (`make model`), the ECC reference model, the whole RTL at full size with
 all 13 SRAM macros, the top-level testbench (twelve runs, all pass, with coverage and mutants run
-in CI), the constraints for both modes, the scan shift simulation through every chain of both
-levels' stitched netlists (`make scan-shift`; the top's 8 chains and 27,829 flops again on run 038's
-netlist), the four-state simulation of the top (`make xsim`), and the partition: its flow from RTL
-to GDS, abstract and per-corner Liberty, with two timing ECO rounds on the routed database, signed
-off by the full `signoff run` in every mode and corner (runs 020, 035, 037, and again with
-`--record` on 244b973 in run 038). Both levels reach GDS
-from committed files, and the project's scripts (flat timing, IR-drop sum, outline, rule check,
-feed points) run on them. In the top's sign-off of run 038 the gate-level simulation (24 of 24
-runs), clocks, recovery and shift-mode timing, hold, crossings, equivalence, lvs, IR drop, mutants
-and coverage pass, and a row for the top is in `runs/signoff.csv`.
+in CI), the scheduler's unit bench against its reference model and its lockstep bench against the
+matrix version (`make sched-tb`, `make sched-lockstep`, both in CI), the constraints for both modes,
+the scan shift simulation through every chain of both levels' stitched netlists (`make
+scan-shift`; the top's 8 chains and 27,829 flops on run 038's netlist), the four-state simulation
+of the top (`make xsim`), and the partition: its flow from RTL to GDS, abstract and per-corner
+Liberty, with two timing ECO rounds on the routed database, signed off by the full `signoff run` in
+every mode and corner (runs 020, 035, 037, 039 and 040; the rows of run 040 are in
+`runs/signoff.csv`). Both levels reach GDS from committed files, and the project's scripts (flat
+timing, IR-drop sum, outline, rule check, feed points) run on them. In the top's sign-off of run
+040 the gate-level simulation (24 of 24 runs), clocks, recovery and shift-mode timing, hold,
+crossings, equivalence, routing, IR drop, mutants and coverage pass, and its rows are in
+`runs/signoff.csv`.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 
-- Run 039 (`runs/039-row-local-pairs-and-partition-reset.rst`): giving each row of the
-  scheduler's priority matrix its own copy of every pair flop placed the top at -1.689 ns (run
-  038: -2.257) but read -1.641 ns after the clock tree (-1.062) and -0.955 ns in global-route
-  repair (-0.737), with 26% more global-route wire and 10,701 more cells; the top was stopped
-  there and the RTL is run 038's again, the change kept as a patch. The record's analysis of run
-  038's ECO rounds: 67 nets grew by over 30% in the reroutes, and the worst one kept its pins and
-  places and went from 238 to 703 um. The top's ECO now repairs slew and capacitance with margins
-  (not yet run). The scheduler's matrix has since given way to a queue kept in grant order, with
-  the winner found by a prefix OR (the plan, Read latency). It matches the matrix version cycle
-  for cycle in a lockstep bench (`make sched-lockstep`), and the top has not been rebuilt with it.
-- The top's setup timing (run 038): -2.368 ns (TNS -672.8 ns) on 416 endpoints, in the die
-  scheduler's grant loop (the ready vector, the die masks and credits, the age pairs) and in the
-  crossbar's bound, busy and complete flags. Detail-routed before the ECO rounds the top read
-  -1.142 ns; each round reroutes some 3,700 nets for the router's extended points as well as
-  the repaired ones, and the second round's reroute left a single-size `nand4_1` on 0.14 pF
-  (2.35 ns) on the worst path. The same gate's two pins are the slew misses (2.57 ns against
-  2.507 ns), and one SRAM data output is at 65.78 fF against 64 fF. The scheduler's grant loop
-  runs some 15 gate levels and three broadcast trees in one cycle; without an RTL change it does
-  not close with margin.
-- Flat timing across the levels (run 038, `scripts/flat_timing.py`, 37 passed, 4 failed):
-  besides the top's own setup miss, boundary setup -0.052 ns on 2 endpoints, and in shift mode the
-  reset pin reaches all 15,048 partition registers through both levels' test muxes, a delay cell
-  and the partition's `sg13g2_buf_1` fanout tree in 8.97 ns against its one-period bound
-  (-5.459 ns). With the partition's reset buffers sized by load (run 039, partition signed off)
-  the same check read -1.483 ns: the tree is still nine buffers deep. Rebuilding it as three
-  balanced levels routed clean but failed sign-off's slew limit on one net, so that step is out
-  of the flow again (run 039). The partition's ``rst_n`` input still carries a 1.16 ns delay cell for its
-  retiming register's removal check, ahead of the fork to the test mux, and the pin's input delay
-  is referenced to a register's clock pin, so that path has 3.6 ns from the pin. Boundary skew
-  (within 0.15 ns) and flat hold pass.
+- The top with the collapsing queue (run 040, `runs/040-collapsing-queue-and-eco-routing.rst`):
+  synthesis 38,064 cells (46,967 with the matrix), placed -0.598 ns, -0.744 ns after the tree,
+  -0.750 ns after global-route repair with 0 overflow and 10.11 m of wire (run 038: -2.257,
+  -1.062, -0.737 ns and 12.70 m). The scheduler is no longer the worst path there: a clock-gate
+  enable in the crossbar's host-reader FIFO is. Its detailed route stopped at 123 violations after
+  15 iterations without converging, so it has no ECO rounds, final database or sign-off yet; the
+  violations have not been read. The bench (267 and 9 cycles), coverage, mutants, the lockstep
+  bench and CI pass on this RTL.
+- The top's sign-off on the matrix RTL (run 040): setup -1.313 ns on 522 endpoints (run 038:
+  -2.368 ns), in the scheduler's readiness loop. The ECO's incremental route no longer sends
+  rerouted nets round filled gcells, so the second round's reroute costs 0.32 ns where it cost
+  1.6 ns. Electrical: `test_mode`, driven straight from its port over 4.3 mm, at 3.035 ns of slew
+  on three diode pins, and one flop output 0.7 fF over its 300 fF; the ECO now buffers a slow
+  port-driven net at its port (eecf821, not yet run on this database). The recorded run's lvs fails on the partition's GDS,
+  which was swapped after the top's GDS had been merged; streamed again, the top's GDS passes lvs
+  alone. Its drc did not finish: one deck was killed for memory while other runs shared the
+  machine, so drc of the top stands from run 038.
+- Flat timing across the levels (run 040, `scripts/flat_timing.py`, 37 passed, 4 failed): besides
+  the top's own setup miss, boundary setup -0.059 ns on 2 endpoints, and shift-mode setup
+  -0.745 ns on 6,178 partition registers (-1.483 ns on 14,164 in run 039). The partition's reset
+  delay cell is off the test path now; what is left is the top's part (1.45 ns) and the
+  partition's nine-buffer reset tree (1.99 ns) against 3.6 ns from the pin, since the pin's input
+  delay is referenced to a register's clock pin. Flat hold and the boundary skew pass.
 - The kit's stricter antenna deck on run 038's top GDS: ratios up to 384 against 200 (up to 220
   may stand), with items over 220 on Metal2 to TopMetal2; not repaired (run 039).
 - Clock trunks: the partition has 7,970.2 um of trunk wire off Metal4 and Metal5; the top routes
-  all 2,259 trunks at the plain width (340,143.0 um off the rule). Trials that kept the rule did
-  not converge (runs 019, 021, 027, 030).
-- RTL freeze is not declared. The scheduler's grant loop is the top's only large setup miss after
-  run 038's flow changes and calls for an RTL change first. The partition's RTL has not changed
-  since commit 8953072; the top's last change is the crossbar's of 7ebb073.
-- `make signoff` from clean takes longer than one working session: about 3 h 10 min to the top's
-  final database on this machine in run 038 (placement 19 min, tree 28, global route 18, detailed
-  route 65, two ECO rounds 51), then the top's sign-off, of which drc alone runs for over an hour.
+  all 2,259 trunks at the plain width (330,152.7 um off the rule in run 040). Trials that kept the
+  rule did not converge (runs 019, 021, 027, 030).
+- RTL freeze is not declared. The scheduler's queue is the RTL change that run 038 called for; the
+  top with it has not yet been signed off. The partition's RTL has not changed since commit
+  8953072.
+- `make signoff` from clean takes longer than one working session: about 3 h to the top's final
+  database, then the top's sign-off, of which drc alone runs for over an hour.
 - The workload's sector figure is 268 on one seed of 64 (run 006); the bench's own run passes.
 - The flow's own IR figure for the partition (10.9 / 11.3 mV) is an estimate at the default
   activity and the slow corner (110 mW); sign-off's, with the workload's activity, is the one in
@@ -134,11 +122,12 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its checks and scan shift, sign-off's early checks, the project's own script tests |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its checks and scan shift, sign-off's early checks, the scheduler's unit and lockstep benches, the project's own script tests |
 | `make` | every result from committed files: both levels through the last stage that the flow has |
 | `make model` | the Murphi models of the scheduling protocol |
 | `make signoff` | both levels from a clean build, the full sign-off at each level, flat timing, the IR-drop sum, the outline and rule checks (hours) |
 | `make scan-shift`, `make xsim`, `make mutants` | the scan shift simulation of both levels, the four-state simulation, sign-off's mutants alone |
+| `make sched-tb`, `make sched-lockstep` | the scheduler's unit bench against its reference model, and the scheduler in lockstep with its matrix version (`make test-sched-lockstep` shows the lockstep bench failing on a bad copy) |
 
 `build/` is where every result goes. It may be a link to a cache folder.
 
@@ -155,4 +144,5 @@ command, which is the project's sign-off. `make model` also needs Debian's `rumu
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, the design review, the protocol models |
 | `runs/` | the table of runs and their records |
+| `tests/` | unit benches, the scheduler's matrix version that the lockstep bench compares against, and a model of the kit's clock gate for it |
 | `tests/cases/` | test inputs written by the project |
