@@ -47,8 +47,11 @@ setting = $(shell sed -n 's/^set $(2) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' $(1))
 # $(call openroad_stage,LEVEL,STAGE,SCRIPT,INPUTS[,SUFFIX]). With SUFFIX, the stage takes its
 # environment and kit views from LEVEL_ENV_SUFFIX and LEVEL_KIT_SUFFIX in place of LEVEL_ENV and
 # LEVEL_KIT (the top's stages up to global route run on the partition's early views).
+# A stage's stamp reads the level's views (its KIT list), so they are built before it: without
+# them as prerequisites, a parallel make stamped the top's route while the partition's fast view
+# was still being written, and stopped on the missing file.
 define openroad_stage
-$(BUILD)/$(1)/$(2).stamp: $(4) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(4) $$($(1)_KIT$(if $(5),_$(5))) FORCE
 	@$$(STAMP) $$@ $(4) $(3) $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_KIT$(if $(5),_$(5))) $$(STAMP_VALUES)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@$$(RUN) $(BUILD)/$(1)/$(2).log env $$($(1)_ENV$(if $(5),_$(5))) $$(OPENROAD) -no_init -exit $(3)
@@ -56,7 +59,7 @@ endef
 
 # The same for a stage that draws pictures, with the GUI offscreen
 define openroad_gui_stage
-$(BUILD)/$(1)/$(2).stamp: $(4) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(4) $$($(1)_KIT$(if $(5),_$(5))) FORCE
 	@$$(STAMP) $$@ $(4) $(3) $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_KIT$(if $(5),_$(5))) $$(STAMP_VALUES)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@$$(RUN) $(BUILD)/$(1)/$(2).log env $$($(1)_ENV$(if $(5),_$(5))) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -gui -exit $(3)
