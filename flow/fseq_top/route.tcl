@@ -39,7 +39,9 @@ apply_padding
 add_reserved_obstructions
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
-set route_args [list -droute_end_iter $route_end_iteration -output_drc $build/route_drc.rpt -verbose 1]
+# A report after every iteration, so that violations that stay can be read while the router runs
+set route_args [list -droute_end_iter $route_end_iteration -output_drc $build/route_drc.rpt -verbose 1 \
+  -drc_report_iter_step 1]
 detailed_route {*}$route_args
 
 # Antennas: each repair reroutes the touched nets. Only the new diodes are legalized, since routed
