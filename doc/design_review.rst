@@ -155,3 +155,50 @@ Second round
        constraints.
      - the partition's SDC and flat timing at slow and fast corners (pending until the first full
        pass)
+
+Scheduler queue
+---------------
+
+The die scheduler's priority matrix was replaced by a collapsing queue in run 040. The rows below
+are not from a reading of the plan: they are the faults that the runs and benches of that change
+found, with the fix now in the RTL or the bench and the check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Q1
+     - With 64 slots, the matrix's 2,016 pair flops and the readiness vector into every row leave
+       the grant loop 1.3 ns short of the cycle after the top's ECO rounds.
+     - high
+     - Descriptors are held in grant order (level descending, then intake order), so the winner
+       is the first ready entry, found by a prefix OR; an intake goes in behind the last entry at
+       or above its level, and a grant closes the gap behind it.
+     - ``make sched-lockstep`` (the queue against the matrix version, output for output, 8 seeds of
+       200,000 cycles); ``make sched-tb``; the top bench
+   * - Q2
+     - An intake placed ahead of the entries of its own level breaks intake order among equals, and
+       every bench that counts cycles still passes.
+     - high
+     - The insertion point is the first entry below the new level.
+     - ``make test-sched-lockstep``: the lockstep bench fails on a copy that inserts ahead of equal
+       levels
+   * - Q3
+     - The winner's slot, die and ceiling, written as an OR accumulated entry by entry, map as a
+       chain of 64 gates (placed -1.688 ns).
+     - medium
+     - Each is a reduction over its column of the winner vector, which maps as a balanced tree
+       (placed -0.598 ns).
+     - the top's placed timing, run 040
+   * - Q4
+     - An entry left valid behind the queue's end after a grant survived as a mutant of the top
+       bench.
+     - medium
+     - The ``queue`` run fills every slot and lets the program data arrive while the queue drains.
+       The case was written with the RTL in view, not independently of it.
+     - sign-off mutants (run 040: caught)

@@ -157,6 +157,13 @@ the edge it enters the queue (the die queue bypass). Dequeue and suspend events
 go through the channel's output flop and the top's input flop and change
 credits and masks on the edge after that. No other stall or bypass is modelled.
 
+The RTL no longer holds an age matrix: since run 040 the top keeps the pending descriptors in a
+collapsing queue in grant order (level descending, then intake order), whose first ready entry is
+the grant. The model keeps the matrix, which states the same order. The lockstep bench (``make
+sched-lockstep``) runs the queue against the matrix version cycle by cycle, on 8 seeds of 200,000
+cycles: a simulation of the two orders, not a proof that they agree. The model itself was not
+changed or run again for the queue.
+
 Each cycle the host may present an unpresented command, one program may get its
 first sector staged, and each die may start a queued entry, reach the suspend
 point of a background operation or finish. The channel here is a stand-in: it
