@@ -101,6 +101,47 @@ if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && $sle
   exit
 }
 
+# Cells under the routing violations that the last detailed route left, the clock tree's and the
+# macros' excepted, with extra padding, so that legalization moves them apart. Returns their names
+# as a dict.
+proc violation_cells {report margin} {
+  set block [ord::get_db_block]
+  if {![file exists $report]} { error "violation_cells: no report $report" }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer} $text]
+  set count [regexp -all {violation type:} $text]
+  if {[llength $boxes] / 5 != $count} {
+    error "violation_cells: $report has $count violations but [expr {[llength $boxes] / 5}] boxes"
+  }
+  set margin [ord::microns_to_dbu $margin]
+  set rects {}
+  foreach {-> x1 y1 x2 y2} $boxes {
+    lappend rects [list [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+      [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock} continue
+    set box [$inst getBBox]
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        dict set cells [$inst getName] 1
+        break
+      }
+    }
+  }
+  return $cells
+}
+
 # Fill goes first so that new buffers find room. Masters and locations are kept to find the
 # cells that the repair touches.
 remove_fillers
@@ -227,10 +268,35 @@ insert_hold_delay_cells $eco_hold_margin $hold_delay_cells eco_hold
 write_slack_summary $build/${eco_to}_repaired_slack.txt
 puts "ECO: [slew_violations] slew violations after repair"
 
-# Only new and resized cells are legalized
+# The queue top's route of run 041 left its violations in one window of 40 x 100 um over the east
+# end of the first staging bank, where the cells of the bank write data's select stood at 90% of
+# the area after the tree's repairs (35% after global placement). The cells under the violations
+# that the last detailed route left get extra padding and are placed again, which takes that
+# window to about 70%, and their nets are routed again below.
+set spread_margin 5.0
+set spread_padding 3
+set spread_cells {}
+if {$route_violations > 0} {
+  set spread_cells [violation_cells $build/${eco_from}_drc.rpt $spread_margin]
+  set spread_found {}
+  foreach name [dict keys $spread_cells] {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "ECO: the cell $name under the violations matches [llength $cell] cells by name"
+    }
+    lappend spread_found $cell
+  }
+  if {[dict size $spread_cells]} {
+    set_placement_padding -instances $spread_found -left $spread_padding -right $spread_padding
+  }
+}
+puts "ECO: [dict size $spread_cells] cells under $route_violations routing violations placed again"
+
+# Only new and resized cells are legalized, and the cells under the violations
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $spread_cells $name]} continue
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     dict set unchanged $name 1
   }

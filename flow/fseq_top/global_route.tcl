@@ -78,6 +78,85 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Signal pins per um2 of free area in square bins of the core: the bins' figures, the cells in
+# bins over the limit, and the highest figure
+proc pin_density {bin} {
+  set block [ord::get_db_block]
+  set size [ord::microns_to_dbu $bin]
+  set pins {}
+  set cells {}
+  set blocked {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+      for {set i [expr {[$box xMin] / $size}]} {$i <= ([$box xMax] - 1) / $size} {incr i} {
+        for {set j [expr {[$box yMin] / $size}]} {$j <= ([$box yMax] - 1) / $size} {incr j} {
+          set dx [expr {min([$box xMax], ($i + 1) * $size) - max([$box xMin], $i * $size)}]
+          set dy [expr {min([$box yMax], ($j + 1) * $size) - max([$box yMin], $j * $size)}]
+          dict incr blocked "$i $j" [expr {wide($dx) * $dy}]
+        }
+      }
+      continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} { incr count }
+    }
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $size}] [expr {([$box yMin] + [$box yMax]) / 2 / $size}]"
+    dict incr pins $key $count
+    dict lappend cells $key [$inst getName]
+  }
+  set full [expr {wide($size) * $size}]
+  set density {}
+  dict for {key count} $pins {
+    set free [expr {$full - ([dict exists $blocked $key] ? [dict get $blocked $key] : 0)}]
+    if {$free < $full / 2} continue
+    dict set density $key [expr {$count / ($free / double([ord::microns_to_dbu 1]) ** 2)}]
+  }
+  return [list $density $cells]
+}
+
+# The queue top's first detailed route (run 041) left every violation it could not clear in one
+# window of 40 x 100 um over the east end of the first staging bank, where the bank write data's
+# select (a22oi_1 and nand4_1 cells with five pins each) stood at 0.33 signal pins per um2 in 20 um
+# bins, against 0.07 for the median bin and 0.17 for the 99th percentile. Cells in bins over the
+# limit get extra padding and are placed again, which spreads them into the bins round them.
+set pin_bin 20.0
+set pin_limit 0.20
+set pin_padding 3
+lassign [pin_density $pin_bin] density cells
+set crowded {}
+set highest 0.0
+dict for {key value} $density {
+  set highest [expr {max($highest, $value)}]
+  if {$value > $pin_limit} {
+    lappend crowded {*}[dict get $cells $key]
+  }
+}
+puts [format "Pin density: highest %.3f pins/um2 in %.0f um bins, %d cells in bins over %.2f" \
+  $highest $pin_bin [llength $crowded] $pin_limit]
+if {[llength $crowded]} {
+  set found {}
+  foreach name $crowded {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "pin density: crowded cell $name matches [llength $cell] cells by name"
+    }
+    lappend found $cell
+  }
+  set_placement_padding -instances $found -left $pin_padding -right $pin_padding
+  detailed_placement
+  check_placement -verbose
+  lassign [pin_density $pin_bin] density cells
+  set highest 0.0
+  dict for {key value} $density {
+    set highest [expr {max($highest, $value)}]
+  }
+  puts [format "Pin density: highest %.3f pins/um2 after the crowded cells were placed again" $highest]
+}
+
 # Layers and capacity
 # Signals stay on Metal2 to Metal5 and the trunks on their two layers. No signal runs on Metal5
 # over the SRAMs, where straps and reserved tracks leave few tracks and Metal4 is blocked below.
