@@ -370,3 +370,21 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - 123 router violations, not converged
      - 38,064 in synthesis, 10,957 flops
      - 1,543,377 in synthesis
+   * - `041 <041-queue-top-routed.rst>`__
+     - fseq_channel
+     - built again by make from an empty folder (d81a365); sign-off with ``--record`` on a66d424
+     - +0.030 / 0 (sign-off); flow final +0.031
+     - +0.217 / +0.045 (sign-off hold +0.045)
+     - 0
+     - 0 router violations; sign-off drc and lvs pass
+     - as run 037
+     - as run 037
+   * - `041 <041-queue-top-routed.rst>`__
+     - fseq_top
+     - the queue top from its tree's database with crowded pins spread before global routing (a66d424); main detailed route to 0 violations, two antenna rounds to 0, the third still routing when the session stopped
+     - -0.953 / -78.5 (global routes, repaired; -0.750 without the spreading)
+     - -0.051 / -0.127 (global routes, left to the ECO)
+     - 0 (10.27 m)
+     - 0 after the main route's 8th iteration (run 040's routes: 116, not converged)
+     - as run 040
+     - as run 040

@@ -18,11 +18,14 @@ rounds: its sign-off fails setup (-1.313 ns, against -2.368 ns in run 038), two 
 and one lvs item that the run itself caused (see Status). The partition's reset delay cell left
 the test path and the partition was signed off again. The die scheduler's priority matrix was then
 replaced by a collapsing queue, which is in the RTL on main; the top with it was built from
-synthesis in run 040 (see Status for the stage it reached).
+synthesis in run 040. In run 041 its detailed route was made to converge by spreading the cells
+of crowded pins before global routing (see Status for the stage it reached).
 
 ## Targets and results
 
-Figures come from the runs in `runs/index.rst`. Run 040 is three things. First, the top taken
+Figures come from the runs in `runs/index.rst`. Run 041 is both levels built again by make from
+an empty folder (on d81a365), the partition signed off again with `--record` on a66d424 with the
+same figures as run 040, and the queue top from its tree's database on the flow of a66d424. Run 040 is three things. First, the top taken
 again from run 038's routed database through ECO rounds whose incremental route keeps half the
 layer adjustment on Metal2 and Metal3 and none above, on the RTL of run 038, with its full
 sign-off (with `--record`) on ae7ba95. Second, the partition rebuilt from run 037's routed database
@@ -35,7 +38,7 @@ trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.030 ns (sign-off); top -1.313 ns after two ECO rounds (sign-off, 522 endpoints, the scheduler's readiness loop of the matrix RTL), -2.368 ns in run 038; top with the queue: -0.750 ns after global-route repair, not yet detail-routed to the end | 040 |
+| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.030 ns (sign-off); top -1.313 ns after two ECO rounds (sign-off, 522 endpoints, the scheduler's readiness loop of the matrix RTL), -2.368 ns in run 038; top with the queue: -0.953 ns after global-route repair with crowded pins spread (-0.750 ns without); its route stage had not ended | 040, 041 |
 | placed setup slack, both levels | >= -0.43 ns | partition -0.030 ns; top with the queue -0.598 ns (matrix RTL: -2.257 ns) | 037, 040 |
 | hold slack, slow and fast corners | >= 0 | partition +0.217 / +0.045 ns (flow; sign-off +0.045); top +0.060 / +0.043 ns (flow; sign-off +0.027); flat across the levels +0.060 / +0.043 ns | 040 |
 | slew, capacitance, fanout | kit limits | partition 0 over; top: `test_mode` (a port-driven net of 4.3 mm) at 3.035 ns of slew against 2.507 on 3 diode pins, and one flop output at 300.7 fF against 300 fF, slow corner (run 038's two misses are gone) | 040 |
@@ -45,8 +48,8 @@ trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 | partition utilization at floorplan | 56% | 56.04% (64.65% final) | 037 |
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 037 |
 | channels between partitions | <= 25 um | 24.96 um | 038 |
-| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off lvs passes on the GDS streamed again with the new partition; sign-off drc did not finish in run 040 (one deck killed for memory) and passed in run 038; the top with the queue stopped at 123 router violations | 040 |
-| top global route overflow | 0 | 0 with every trunk at the plain width, 10.11 m of wire with the queue (12.70 m with the matrix); with the trunk rule kept, not converged | 040, 027 |
+| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off lvs passes on the GDS streamed again with the new partition; sign-off drc did not finish in run 040 (one deck killed for memory) and passed in run 038; the top with the queue: 0 router violations after the main route's 8th iteration once crowded pins were spread (run 040's routes stayed at 116), and after its first two antenna rounds; the third was still routing when the session's work stopped | 040, 041 |
+| top global route overflow | 0 | 0 with every trunk at the plain width, 10.27 m of wire with the queue and crowded pins spread (10.11 m without, 12.70 m with the matrix); with the trunk rule kept, not converged | 040, 027 |
 | sector cycles at the PHY, worst channel | <= 267 | 267 (bench run, on the queue as on the matrix; 268 on one seed of a 64-seed sweep) | 006, 040 |
 | host read to its PHY command | <= 10 cycles | 9 | 006, 040 |
 | static IR drop | 1.2% partition, 0.8% top, 2% in all | partition 0.10% / 0.08% (VDD / VSS, fed at the top's vias); top 0.22% / 0.68% (fed at its TopMetal2 pins); sum 0.32% / 0.75% (`scripts/ir_drop_sum.py`) | 037, 038 |
@@ -54,7 +57,7 @@ trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 | clock skew and insertion at the partition boundary | within 0.25 ns | partition registers -0.160 to +0.014 ns from the top's (flat timing, slow and fast); insertion 1.91 ns slow, 0.81 ns fast | 040 |
 | mutants caught | 26 of 30, 14 of 20 | partition 26/30 and 18/20; top with the queue 26/30 and 19/20 | 037, 040 |
 | coverage, lines and branches | 90% | partition 97.2% / 95.6%; top with the queue 98.7% / 97.9% | 037, 040 |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (run 040, 28 checks); top FAIL (run 040, matrix RTL: slack, electrical and one lvs item fail, drc not finished) | 040 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (runs 040 and 041, 28 checks; run 041 on a66d424); top FAIL (run 040, matrix RTL: slack, electrical and one lvs item fail, drc not finished); the top with the queue not yet signed off | 040, 041 |
 
 ## Status
 
@@ -76,14 +79,17 @@ crossings, equivalence, routing, IR drop, mutants and coverage pass, and its row
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 
-- The top with the collapsing queue (run 040, `runs/040-collapsing-queue-and-eco-routing.rst`):
-  synthesis 38,064 cells (46,967 with the matrix), placed -0.598 ns, -0.744 ns after the tree,
-  -0.750 ns after global-route repair with 0 overflow and 10.11 m of wire (run 038: -2.257,
-  -1.062, -0.737 ns and 12.70 m). The scheduler is no longer the worst path there: a clock-gate
-  enable in the crossbar's host-reader FIFO is. Its detailed route stopped at 123 violations after
-  15 iterations without converging, so it has no ECO rounds, final database or sign-off yet; the
-  violations have not been read. The bench (267 and 9 cycles), coverage, mutants, the lockstep
-  bench and CI pass on this RTL.
+- The top with the collapsing queue (runs 040 and 041, `runs/041-queue-top-routed.rst`):
+  synthesis 38,064 cells (46,967 with the matrix), placed -0.598 ns, -0.744 ns after the tree.
+  Run 040's detailed route stayed at 116 to 123 violations, all in one 40 x 100 um window over the
+  east end of the first staging bank, where the bank write data's select stood at 0.33 signal pins
+  per um2 (median bin 0.07) after the tree's repairs. The global-route stage now spreads the cells
+  of bins over 0.20 pins/um2 (a66d424): global routes -0.953 ns after repair (-0.750 ns without),
+  0 overflow, 10.27 m, and the main detailed route reached 0 violations in its 8th iteration.
+  Its antenna rounds (222, 28 and 3 nets) each stalled in the same window for 30 to 50 minutes
+  before the reroute cleared, and the third was still routing when the session's work stopped.
+  The top with the queue therefore has no ECO rounds, final database or sign-off yet.
+  The ECO's spreading of cells under violations left by the route has not run.
 - The top's sign-off on the matrix RTL (run 040): setup -1.313 ns on 522 endpoints (run 038:
   -2.368 ns), in the scheduler's readiness loop. The ECO's incremental route no longer sends
   rerouted nets round filled gcells, so the second round's reroute costs 0.32 ns where it cost
@@ -97,8 +103,11 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   the top's own setup miss, boundary setup -0.059 ns on 2 endpoints, and shift-mode setup
   -0.745 ns on 6,178 partition registers (-1.483 ns on 14,164 in run 039). The partition's reset
   delay cell is off the test path now; what is left is the top's part (1.45 ns) and the
-  partition's nine-buffer reset tree (1.99 ns) against 3.6 ns from the pin, since the pin's input
-  delay is referenced to a register's clock pin. Flat hold and the boundary skew pass.
+  partition's input buffer, mux and reset tree (2.42 ns extracted) against 3.6 ns from the pin,
+  since the pin's input delay is referenced to a register's clock pin. A partition reset tree
+  rebuilt as balanced clusters (2.75 ns) and two buffer layouts for the partitions' reset pins at
+  the top (later at the pins) were tried in run 041 and not kept. Flat hold and the boundary skew
+  pass.
 - The kit's stricter antenna deck on run 038's top GDS: ratios up to 384 against 200 (up to 220
   may stand), with items over 220 on Metal2 to TopMetal2; not repaired (run 039).
 - Clock trunks: the partition has 7,970.2 um of trunk wire off Metal4 and Metal5; the top routes
