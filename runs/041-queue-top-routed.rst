@@ -70,8 +70,37 @@ main    (none yet)              about 60 min    55,717 ... 494, then 20, 0
 3       3 (5 diodes)            over 30 min     949, 283, 207, 197, 178, 127, 120, 51, 30 ... still routing
 ======  ======================  ==============  =============================================
 
-So the top with the queue has, at the end of this session, no routed database written by the
-route stage, no ECO rounds, final database or sign-off. The picture of its global routes'
+The third round ended at 0 violations, with 2 nets over the antenna ratio left to the
+ECO stage; the route stage took about 2 h 35 min in all (the main route about 60 minutes, the three
+antenna rounds about 34, 48 and 40).
+
+The routed timing
+-----------------
+
+Extracted on the routed database, before the ECO's repair: setup -1.058 ns (TNS -54.0 ns), hold
+-0.055 / -0.083 ns (run 040's matrix top at the same point: -1.142 ns, TNS -257.2 ns). The
+scheduler is no longer the top's problem: one ``u_die_sched.ready_q`` endpoint is among the worst
+40 (scratch STA on the route stage's database and parasitics); the rest are the crossbar's
+``bank_write_data_q`` (15), ``busy_q`` (8), ``bound_q`` (8) and channel buffers. The worst path
+runs from ``u_xbar.gen_channel_out[0].u_buffer.read_pointer_q[0]`` through a select decode
+(``nor2_1``, three fanout buffers, ``and2_1``) into seven more fanout buffers in series (2.95 ns
+from the ``and2_1`` output to the last of them), then the ``a21oi``/``o21ai`` and
+``a22oi``/``nand3`` select, and two ``buf_16`` with their wire (1.34 ns) to
+``bank_write_data_q[145]``. The select that these paths share is
+the crowded cluster above: it sits 1 mm from some of the registers that it feeds. A registered
+copy of the select for each group of bank write bits would cut both the broadcast and the wire;
+that is an RTL change, not made here.
+
+The ECO's first round
+---------------------
+
+The first ECO round (0 routing violations left to it, so its spreading step placed no cell again)
+put 60 buffers on clock leaves, 6 ahead of the partitions' clock pins, 80 after weak drivers of
+long nets and 10 at the drivers of slow nets, and estimated -0.298 ns (TNS -12.6 ns) with hold
++0.070 / +0.050 ns, against -1.328 ns estimated by the same round on the matrix top (run 040). It
+was rerouting 6,711 nets when the session's work stopped, so its extracted figure, the second
+round, the final database, the GDS, sign-off and flat timing were not run. The build folder of
+this run holds the route stage's database for the next start. The picture of its global routes'
 congestion with the spreading is ``fseq_top_congestion_041.png``; the window lies at the west
 mouth of the gap between the middle band's banks.
 
@@ -107,8 +136,8 @@ in ``signoff.csv`` did not change.
 Not run or not closed
 ---------------------
 
-- The queue top's route stage had not ended when the session's work stopped (its third antenna
-  round), so its ECO rounds, final database, GDS, sign-off and flat timing were not run. Whether
+- The queue top's ECO rounds had not ended when the session's work stopped, so its final
+  database, GDS, sign-off and flat timing were not run. Whether
   the crowded window, spread but still where every reroute stalls, needs more room (more padding,
   or capacity kept back in the global router there, which the stopped second variant tried) is not
   known.

@@ -381,7 +381,7 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - as run 037
    * - `041 <041-queue-top-routed.rst>`__
      - fseq_top
-     - the queue top from its tree's database with crowded pins spread before global routing (a66d424); main detailed route to 0 violations, two antenna rounds to 0, the third still routing when the session stopped
+     - the queue top from its tree's database with crowded pins spread before global routing (a66d424); main detailed route to 0 violations, three antenna rounds, each back to 0; ECO rounds not finished; detail-routed and extracted -1.058 / -54.0, hold -0.055 / -0.083
      - -0.953 / -78.5 (global routes, repaired; -0.750 without the spreading)
      - -0.051 / -0.127 (global routes, left to the ECO)
      - 0 (10.27 m)

@@ -38,7 +38,7 @@ trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.030 ns (sign-off); top -1.313 ns after two ECO rounds (sign-off, 522 endpoints, the scheduler's readiness loop of the matrix RTL), -2.368 ns in run 038; top with the queue: -0.953 ns after global-route repair with crowded pins spread (-0.750 ns without); its route stage had not ended | 040, 041 |
+| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.030 ns (sign-off); top -1.313 ns after two ECO rounds (sign-off, 522 endpoints, the scheduler's readiness loop of the matrix RTL), -2.368 ns in run 038; top with the queue: -0.953 ns after global-route repair with crowded pins spread (-0.750 ns without), -1.058 ns detail-routed before the ECO (TNS -54.0 ns) | 040, 041 |
 | placed setup slack, both levels | >= -0.43 ns | partition -0.030 ns; top with the queue -0.598 ns (matrix RTL: -2.257 ns) | 037, 040 |
 | hold slack, slow and fast corners | >= 0 | partition +0.217 / +0.045 ns (flow; sign-off +0.045); top +0.060 / +0.043 ns (flow; sign-off +0.027); flat across the levels +0.060 / +0.043 ns | 040 |
 | slew, capacitance, fanout | kit limits | partition 0 over; top: `test_mode` (a port-driven net of 4.3 mm) at 3.035 ns of slew against 2.507 on 3 diode pins, and one flop output at 300.7 fF against 300 fF, slow corner (run 038's two misses are gone) | 040 |
@@ -48,7 +48,7 @@ trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 | partition utilization at floorplan | 56% | 56.04% (64.65% final) | 037 |
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 037 |
 | channels between partitions | <= 25 um | 24.96 um | 038 |
-| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off lvs passes on the GDS streamed again with the new partition; sign-off drc did not finish in run 040 (one deck killed for memory) and passed in run 038; the top with the queue: 0 router violations after the main route's 8th iteration once crowded pins were spread (run 040's routes stayed at 116), and after its first two antenna rounds; the third was still routing when the session's work stopped | 040, 041 |
+| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off lvs passes on the GDS streamed again with the new partition; sign-off drc did not finish in run 040 (one deck killed for memory) and passed in run 038; the top with the queue: 0 router violations after the main route's 8th iteration once crowded pins were spread (run 040's routes stayed at 116), and 0 after each of its three antenna rounds | 040, 041 |
 | top global route overflow | 0 | 0 with every trunk at the plain width, 10.27 m of wire with the queue and crowded pins spread (10.11 m without, 12.70 m with the matrix); with the trunk rule kept, not converged | 040, 027 |
 | sector cycles at the PHY, worst channel | <= 267 | 267 (bench run, on the queue as on the matrix; 268 on one seed of a 64-seed sweep) | 006, 040 |
 | host read to its PHY command | <= 10 cycles | 9 | 006, 040 |
@@ -87,9 +87,13 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   of bins over 0.20 pins/um2 (a66d424): global routes -0.953 ns after repair (-0.750 ns without),
   0 overflow, 10.27 m, and the main detailed route reached 0 violations in its 8th iteration.
   Its antenna rounds (222, 28 and 3 nets) each stalled in the same window for 30 to 50 minutes
-  before the reroute cleared, and the third was still routing when the session's work stopped.
-  The top with the queue therefore has no ECO rounds, final database or sign-off yet.
-  The ECO's spreading of cells under violations left by the route has not run.
+  before the reroute cleared; the route stage ended with 0 violations and 2 antenna nets left to
+  the ECO, in 2 h 35 min. Extracted before the ECO: setup -1.058 ns (TNS -54.0 ns; the matrix top
+  at the same point -1.142 / -257.2 ns), hold -0.055 / -0.083 ns. The worst paths are now the
+  crossbar's, not the scheduler's: a bank write select broadcast through ten fanout buffers and a
+  long wire to `bank_write_data_q` (an RTL matter: a registered copy of the select per group of
+  bits). The ECO's first round estimated -0.298 ns (TNS -12.6 ns) with hold +0.070 / +0.050 ns
+  and was rerouting when the session's work stopped, so it has no final database or sign-off yet. The ECO's spreading of cells under violations left by the route has not run.
 - The top's sign-off on the matrix RTL (run 040): setup -1.313 ns on 522 endpoints (run 038:
   -2.368 ns), in the scheduler's readiness loop. The ECO's incremental route no longer sends
   rerouted nets round filled gcells, so the second round's reroute costs 0.32 ns where it cost
