@@ -356,7 +356,9 @@ global_route -end_incremental -verbose
 
 # Detailed routing with the chip's reserved tracks, as in route.tcl
 add_reserved_obstructions
-set route_args [list -droute_end_iter $route_end_iteration -output_drc $build/${eco_to}_drc.rpt -verbose 1]
+# A report after every iteration, as in route.tcl: run 042's reroute stalled in one window
+set route_args [list -droute_end_iter $route_end_iteration -output_drc $build/${eco_to}_drc.rpt -verbose 1 \
+  -drc_report_iter_step 1]
 detailed_route {*}$route_args
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {![check_antennas]} break
