@@ -388,3 +388,30 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - 0 after the main route's 8th iteration (run 040's routes: 116, not converged)
      - as run 040
      - as run 040
+   * - `042 <042-eco-window-and-select-groups.rst>`__
+     - fseq_top
+     - the queue top's first ECO round again from run 041's routed database (7c28f6e): repairs as run 041, reroute of 6,711 nets stopped after five iterations (31,300 ... about 9,450 violations, most in the crowded window); ECO buffers kept out of crowded bins (trial, same counts, not kept)
+     - -0.298 / -12.6 (ECO estimate, not routed)
+     - +0.070 / +0.050 (ECO estimate)
+     - 0 (incremental global routes)
+     - about 9,450, not converged
+     - as run 041
+     - as run 041
+   * - `042 <042-eco-window-and-select-groups.rst>`__
+     - fseq_top
+     - trial, not kept: a read-pointer copy per group of 17 bits in the crossbar's channel write buffers, from synthesis to the global routes; the die scheduler's loop came out of synthesis deeper
+     - -1.214 / -174.3 (global routes, repaired; placed -1.453, tree -1.541)
+     - -0.136 / -0.129
+     - 0
+     - not routed
+     - 37,707 in synthesis, 10,993 flops
+     - 1,544,701 in synthesis
+   * - `042 <042-eco-window-and-select-groups.rst>`__
+     - fseq_top
+     - trial, not kept: crowded-pin spreading before global routing from bins over 0.16 pins/um2 with four sites (2,612 cells; highest bin 0.223)
+     - -1.620 / -141.9 (global routes, repaired; -7.526 before)
+     - -0.103 / -0.180
+     - 0 (10.47 m)
+     - not routed
+     - as run 041
+     - as run 041

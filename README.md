@@ -19,11 +19,16 @@ and one lvs item that the run itself caused (see Status). The partition's reset 
 the test path and the partition was signed off again. The die scheduler's priority matrix was then
 replaced by a collapsing queue, which is in the RTL on main; the top with it was built from
 synthesis in run 040. In run 041 its detailed route was made to converge by spreading the cells
-of crowded pins before global routing (see Status for the stage it reached).
+of crowded pins before global routing; in run 042 its first ECO round's reroute stalled in the same
+crowded window and was stopped (see Status for the stage it reached).
 
 ## Targets and results
 
-Figures come from the runs in `runs/index.rst`. Run 041 is both levels built again by make from
+Figures come from the runs in `runs/index.rst`. Run 042 is the queue top's first ECO round taken
+again from run 041's routed database on the flow of 7c28f6e (stopped, not converging), with three
+trials on top of it: ECO buffers kept out of crowded bins, a read-pointer copy per group of the
+crossbar write buffer's bits (RTL, to the global routes), and stronger spreading before global
+routing; none of them is in the flow or the RTL. Run 041 is both levels built again by make from
 an empty folder (on d81a365), the partition signed off again with `--record` on a66d424 with the
 same figures as run 040, and the queue top from its tree's database on the flow of a66d424. Run 040 is three things. First, the top taken
 again from run 038's routed database through ECO rounds whose incremental route keeps half the
@@ -38,7 +43,7 @@ trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.030 ns (sign-off); top -1.313 ns after two ECO rounds (sign-off, 522 endpoints, the scheduler's readiness loop of the matrix RTL), -2.368 ns in run 038; top with the queue: -0.953 ns after global-route repair with crowded pins spread (-0.750 ns without), -1.058 ns detail-routed before the ECO (TNS -54.0 ns) | 040, 041 |
+| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition +0.030 ns (sign-off); top -1.313 ns after two ECO rounds (sign-off, 522 endpoints, the scheduler's readiness loop of the matrix RTL), -2.368 ns in run 038; top with the queue: -0.953 ns after global-route repair with crowded pins spread (-0.750 ns without), -1.058 ns detail-routed before the ECO (TNS -54.0 ns); the ECO's reroute did not converge (run 042) | 040, 041, 042 |
 | placed setup slack, both levels | >= -0.43 ns | partition -0.030 ns; top with the queue -0.598 ns (matrix RTL: -2.257 ns) | 037, 040 |
 | hold slack, slow and fast corners | >= 0 | partition +0.217 / +0.045 ns (flow; sign-off +0.045); top +0.060 / +0.043 ns (flow; sign-off +0.027); flat across the levels +0.060 / +0.043 ns | 040 |
 | slew, capacitance, fanout | kit limits | partition 0 over; top: `test_mode` (a port-driven net of 4.3 mm) at 3.035 ns of slew against 2.507 on 3 diode pins, and one flop output at 300.7 fF against 300 fF, slow corner (run 038's two misses are gone) | 040 |
@@ -48,7 +53,7 @@ trunk rule, runs 006 and 009 the bench sweep and the floorplan on older commits.
 | partition utilization at floorplan | 56% | 56.04% (64.65% final) | 037 |
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 037 |
 | channels between partitions | <= 25 um | 24.96 um | 038 |
-| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off lvs passes on the GDS streamed again with the new partition; sign-off drc did not finish in run 040 (one deck killed for memory) and passed in run 038; the top with the queue: 0 router violations after the main route's 8th iteration once crowded pins were spread (run 040's routes stayed at 116), and 0 after each of its three antenna rounds | 040, 041 |
+| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top 0 router violations, sign-off lvs passes on the GDS streamed again with the new partition; sign-off drc did not finish in run 040 (one deck killed for memory) and passed in run 038; the top with the queue: 0 router violations after the main route's 8th iteration once crowded pins were spread (run 040's routes stayed at 116), and 0 after each of its three antenna rounds; its first ECO round's reroute stalled at about 9,500 violations, most of them in the same window, and was stopped | 040, 041, 042 |
 | top global route overflow | 0 | 0 with every trunk at the plain width, 10.27 m of wire with the queue and crowded pins spread (10.11 m without, 12.70 m with the matrix); with the trunk rule kept, not converged | 040, 027 |
 | sector cycles at the PHY, worst channel | <= 267 | 267 (bench run, on the queue as on the matrix; 268 on one seed of a 64-seed sweep) | 006, 040 |
 | host read to its PHY command | <= 10 cycles | 9 | 006, 040 |
@@ -91,9 +96,21 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   the ECO, in 2 h 35 min. Extracted before the ECO: setup -1.058 ns (TNS -54.0 ns; the matrix top
   at the same point -1.142 / -257.2 ns), hold -0.055 / -0.083 ns. The worst paths are now the
   crossbar's, not the scheduler's: a bank write select broadcast through ten fanout buffers and a
-  long wire to `bank_write_data_q` (an RTL matter: a registered copy of the select per group of
-  bits). The ECO's first round estimated -0.298 ns (TNS -12.6 ns) with hold +0.070 / +0.050 ns
-  and was rerouting when the session's work stopped, so it has no final database or sign-off yet. The ECO's spreading of cells under violations left by the route has not run.
+  long wire to `bank_write_data_q`. The ECO's first round estimates -0.298 ns (TNS -12.6 ns) with
+  hold +0.070 / +0.050 ns, but its reroute of 6,711 nets did not converge (run 042,
+  `runs/042-eco-window-and-select-groups.rst`): 31,300, 12,622, 12,566, 9,631 and about 9,450
+  violations in five iterations of 8 to 25 minutes, with about 10,200 of 12,629 in the same
+  window after the second. The window is full before the ECO (0.240 signal pins per um2 after
+  its repairs), and the round adds 67 cells there and sizes up 35. Placing the ECO's long-net
+  buffers outside crowded bins did not change the counts (run 042, not kept). So the queue top
+  has no ECO result, final database or sign-off yet. The ECO's spreading of cells under
+  violations left by the route has not run, since the route leaves none.
+- A register copy of the write buffer's read pointer for each group of 17 bits (run 042,
+  `runs/042-xbar-select-groups.patch`, not in the RTL): sign-off's function checks pass on it, and
+  on the global routes the crossbar's groups gain 0.17 to 0.33 ns and the read pointer leaves the
+  worst bank write path, but the top reads -1.214 ns against -0.953 ns because the die
+  scheduler's readiness loop came out of synthesis as a deeper gate chain (-1.214 against
+  -0.478 ns on the same scheduler RTL).
 - The top's sign-off on the matrix RTL (run 040): setup -1.313 ns on 522 endpoints (run 038:
   -2.368 ns), in the scheduler's readiness loop. The ECO's incremental route no longer sends
   rerouted nets round filled gcells, so the second round's reroute costs 0.32 ns where it cost
@@ -118,7 +135,8 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   all 2,259 trunks at the plain width (330,152.7 um off the rule in run 040). Trials that kept the
   rule did not converge (runs 019, 021, 027, 030).
 - RTL freeze is not declared. The scheduler's queue is the RTL change that run 038 called for; the
-  top with it has not yet been signed off. The partition's RTL has not changed since commit
+  top with it has not yet been signed off, and the crossbar select change that run 041's routed
+  paths call for is held back until the scheduler's loop is stable across syntheses (run 042). The partition's RTL has not changed since commit
   8953072.
 - `make signoff` from clean takes longer than one working session: about 3 h to the top's final
   database, then the top's sign-off, of which drc alone runs for over an hour.
