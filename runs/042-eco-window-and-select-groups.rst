@@ -37,6 +37,28 @@ pins per um2, against 0.235 after the global route stage's spreading. The window
 full before the ECO, and every net that the round takes off and routes again through it competes
 for the same tracks.
 
+Why the window is routed almost anew: wires dropped by the incremental global route
+------------------------------------------------------------------------------------
+
+The round takes the wires off the nets it changed (2,984, with the new cells' nets) and off the
+nets whose wires hold an extended point (3,727, every one of them on a macro pin or a port), 6,711
+in all. A scratch copy of the stage counted the signal nets without a wire at each step: 16 on
+the routed database, 702 after the repairs (the new nets), 6,727 after the round's own removal,
+and 7,521 after ``global_route -end_incremental``. The incremental global route, started before
+the repairs, dropped the wires of 810 more nets that the round had left as they were, and 766 of
+them have a pin in the window of x 1,900 to 2,100 um and y 1,900 to 2,200 um: the nets of the
+failing paths there, which the repairs touched with moves that they then rejected and undid. So
+about 900 of the window's nets were routed again at once, on top of the round's own changes there.
+
+A first try started the incremental global route only after the repairs and the legalization and
+marked the changed cells for it by moving each onto its own location: that marked nothing (0 nets
+routed), and the run was stopped. A second try moved each changed cell by one database unit and back (cells
+placed by the round only; the partitions are FIRM and refuse a move): the incremental global route
+still rerouted 0 nets, so the new nets would have had no guides, and that run was stopped too. The
+incremental global route does not take up cells moved after its start from Tcl in this way; how it
+picks its nets, and how to keep it from dropping wires the round did not change, is the open
+question for the next round of work on the ECO. Neither try is in the flow.
+
 Trial, not kept: the long-net buffers outside crowded bins
 ----------------------------------------------------------
 
@@ -120,7 +142,8 @@ Not run or not closed
 ---------------------
 
 - The queue top's ECO rounds, final database, GDS, sign-off and flat timing: not run to an end.
-  The window's routing is the blocker, and the committed flow has no remedy for it yet.
+  The window's routing is the blocker: it is full before the ECO, and the incremental global route
+  drops the wires of 766 of its unchanged nets. The committed flow has no remedy for it yet.
 - The select-copy change is not in the RTL; the scheduler's loop varies with synthesis.
 - RTL freeze is not declared.
 - Flat shift timing, clock trunks at both levels and the stricter antenna deck stay open as in

@@ -390,7 +390,7 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - as run 040
    * - `042 <042-eco-window-and-select-groups.rst>`__
      - fseq_top
-     - the queue top's first ECO round again from run 041's routed database (7c28f6e): repairs as run 041, reroute of 6,711 nets stopped after five iterations (31,300 ... about 9,450 violations, most in the crowded window); ECO buffers kept out of crowded bins (trial, same counts, not kept)
+     - the queue top's first ECO round again from run 041's routed database (7c28f6e): repairs as run 041, reroute of 6,711 nets stopped after five iterations (31,300 ... about 9,450 violations, most in the crowded window, where the incremental global route had dropped the wires of 766 unchanged nets); ECO buffers kept out of crowded bins (trial, same counts, not kept)
      - -0.298 / -12.6 (ECO estimate, not routed)
      - +0.070 / +0.050 (ECO estimate)
      - 0 (incremental global routes)

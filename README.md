@@ -102,7 +102,10 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   violations in five iterations of 8 to 25 minutes, with about 10,200 of 12,629 in the same
   window after the second. The window is full before the ECO (0.240 signal pins per um2 after
   its repairs), and the round adds 67 cells there and sizes up 35. Placing the ECO's long-net
-  buffers outside crowded bins did not change the counts (run 042, not kept). So the queue top
+  buffers outside crowded bins did not change the counts (run 042, not kept). The round's
+  incremental global route also drops the wires of 810 nets that the round left unchanged, 766 of
+  them in the window, so about 900 of the window's nets are routed again at once; keeping those
+  wires is the next step (two tries at starting that route after the repairs routed no net). So the queue top
   has no ECO result, final database or sign-off yet. The ECO's spreading of cells under
   violations left by the route has not run, since the route leaves none.
 - A register copy of the write buffer's read pointer for each group of 17 bits (run 042,
