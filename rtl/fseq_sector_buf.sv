@@ -535,13 +535,15 @@ module fseq_sector_buf
   end
 
   // A read buffer is released when its last word has moved; the last one of a read also
-  // needs the completion register
+  // needs the completion register. Buffers are released in the order they were reserved, so the
+  // sectors of one read reach the flag accumulator together and the channel's read completions
+  // leave in the order of its reads: a buffer waits while the other one holds an older sector.
   assign flushed[0] = (state[0] == BUFFER_MOVED) | (state[0] == BUFFER_FLUSH & flush_pulse & ~flush_buffer);
   assign flushed[1] = (state[1] == BUFFER_MOVED) | (state[1] == BUFFER_FLUSH & flush_pulse & flush_buffer);
-  assign release_ready[0] = flushed[0] & (~last_of_read[0] | ~read_done_valid);
-  assign release_ready[1] = flushed[1] & (~last_of_read[1] | ~read_done_valid);
+  assign release_ready[0] = flushed[0] & (~last_of_read[0] | ~read_done_valid) & (is_free[1] | ~older);
+  assign release_ready[1] = flushed[1] & (~last_of_read[1] | ~read_done_valid) & (is_free[0] | older);
   assign release_any = release_ready != '0;
-  assign release_buffer = ~release_ready[0];
+  assign release_buffer = release_ready[1];
   assign sector_bit = 16'(nonzero[release_buffer]) << sector[release_buffer];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
