@@ -116,8 +116,8 @@ Host command stream
 
 Each word on ``host_cmd`` is one descriptor. The command is accepted on its handshake. A command is
 rejected, and answered at once on ``host_sts`` with ``rejected`` set, when its slot still holds an
-earlier command whose status has not been sent, or when ``first + count`` is above 15. A rejected
-command is not executed and does not disturb the slot's earlier command. The host still sends
+earlier command whose status has not been sent, or, for a read or program, when ``first + count``
+is above 15. A rejected command is not executed and does not disturb the slot's earlier command. The host still sends
 the data of a rejected program on ``host_wr``, and the block accepts and discards them, so the data
 stream stays in command order.
 
@@ -128,7 +128,7 @@ Program data
 ~~~~~~~~~~~~
 
 Program data arrive on ``host_wr`` in command order: all sectors of one program, in sector order,
-before any of the next program. A sector is 128 words of 64 bits. Word ``j`` holds bytes ``8j`` to
+before any of the next program. The data of a program are sent only after its command's handshake. A sector is 128 words of 64 bits. Word ``j`` holds bytes ``8j`` to
 ``8j + 7`` of the sector, with byte ``8j`` in bits 7:0. At the PHY the same sector is 256 words of
 32 bits, the low half of a 64-bit word first.
 
@@ -149,7 +149,9 @@ Status
 
 Every accepted command gets exactly one status word. The status of a read is sent after all its
 sectors have been sent on ``host_rd``. The status of a program, erase or copyback is sent after the
-die has reported its result.
+die has reported its result. A command for an absent die (its DIE_ENABLE bit is 0) reaches no PHY
+and gets a status with ``fail`` set, and a read of an absent die sends no sectors. A rejected
+status has only ``slot``, ``opcode`` and ``rejected`` set.
 
 ======= ================ =============================================================
 Bits    Field            Meaning
@@ -159,6 +161,7 @@ Bits    Field            Meaning
 8       fail             the die reported a failure, the die is absent (DIE_ENABLE), or a sector of staged data had the wrong length
 9       uncorrectable    at least one sector came back uncorrectable
 10      rejected         the command was not executed
+15:11   reserved         0
 31:16   uncorrectable    one flag per sector index
 47:32   corrected        one flag per sector index: remainder nonzero, sent for correction
 63:48   reserved         0
@@ -172,7 +175,8 @@ A sector with a nonzero remainder is sent on ``dec_tx`` as its six remainder wor
 words on ``dec_rx`` with the same tag, and sets ``dec_rx_uncorrectable`` with the last word when
 the sector has more errors than the code corrects. The returned words are written back in place.
 Sectors from different channels leave in round-robin order. The correction block may hold
-``dec_tx_ready`` or delay ``dec_rx`` for any time, and sectors may come back in any order.
+``dec_tx_ready`` or delay ``dec_rx`` for any time, and sectors may come back in any order. The
+128 words of one sector return together, with no word of another sector between them.
 A returned word whose tag has no sector out (sent on ``dec_tx`` and not yet returned with
 ``dec_rx_last``) is accepted and dropped. The correction block can therefore finish the sectors it
 held across a core reset, as long as it returns them before their slots are sent again.
@@ -225,8 +229,11 @@ After a READ word the PHY returns the sector's 267 words (256 data words, then 1
 ``phy_rx``, one word every cycle without gaps, starting 3 to 6 cycles later on an idle bus. A READ
 sent while an earlier sector is still arriving is queued, and its sector follows the earlier one
 with no gap. ``phy_rx`` has no ready. The channel sends a READ only when it has room for the whole
-sector, and sends the next READ of one transfer 261 cycles after the previous one, so the sectors of
-a read arrive back to back whatever the PHY's delay.
+sector. It sends the next READ of one transfer no sooner than 261 cycles after the previous one and
+only once a sector buffer is free, so the sectors of a read arrive back to back whatever the PHY's
+delay. With an idle host and a PHY delay of 3 to 6 cycles, the READ words of one transfer leave 263
+to 267 cycles apart. The PHY returns receive words in the order of the transmit words that asked
+for them, so a status word follows any sector that is still arriving.
 
 ========= ================================================================================= ==================================================
 Operation Transmit words                                                                    Then
@@ -235,14 +242,18 @@ read      CMD 00h, ADDR (row, first), CMD 30h                                   
 program   CMD 80h, ADDR (row, first), 267 DATA per sector, CMD 10h                          busy (tPROG)
 erase     CMD 60h, ADDR (row, 0), CMD D0h                                                   busy (tBERS)
 copyback  CMD 00h, ADDR (row, 0), CMD 35h, wait for ready, CMD 85h, ADDR (dest, 0), CMD 10h busy (tR), then busy (tPROG)
-status    CMD 70h                                                                           one receive word: bit 0 fail, bit 6 ready
+status    CMD 70h                                                                           one receive word: bit 0 fail
 suspend   CMD 84h                                                                           busy (tSUS), then ready with the program suspended
 resume    CMD 13h                                                                           busy for the rest of tPROG
 ========= ================================================================================= ==================================================
 
 The channel starts an operation on a die only while the die's ``phy_rb_n`` bit is 1, because a
-die can still be busy with an operation that began before a core reset. After a program, erase or
-copyback ends, the channel reads the die's status for the fail bit.
+die can still be busy with an operation that began before a core reset. After a phase that makes
+the die busy, ``phy_rb_n`` must fall within 31 cycles of the phase's last transmit word. The channel
+takes a die that shows no busy by then as finished. After a program, erase or copyback ends, the
+channel reads the die's status for the fail bit. It sends CMD 70h only while the die's ``phy_rb_n``
+bit is 1 and uses bit 0 of the receive word alone, so the die's other status bits may take any
+value.
 Within one program, consecutive sectors follow without gaps when staging keeps up. Within one read,
 the first words of consecutive sectors are 267 cycles apart when staging keeps up.
 
@@ -353,7 +364,9 @@ after CMD 10h. At that moment the channel reports the point (``evt_suspend`` wit
 ceiling) for a background program or copyback, and the top clears the ceiling bit. From then until
 the operation ends, the operation's ceiling no longer applies in the channel either, so any host
 read queued for the die may start. The channel suspends the program (CMD 84h), runs the read,
-and resumes (CMD 13h). Reads start in level and then age order. A read of the row that is being
+and resumes (CMD 13h). The channel decides to suspend on ``phy_rb_n``, so its CMD 84h can reach the
+die after the program has ended. The die then ignores that CMD 84h and the CMD 13h after the read,
+and its status still reports the program. Reads start in level and then age order. A read of the row that is being
 programmed waits until the program has ended, so it always returns the new data.
 
 Only host reads start during a suspended program. A program, erase or copyback, and a background
@@ -366,7 +379,9 @@ Erase is never suspended. Program suspend is used only when CTRL bit 1 is 1.
 Order within a die
 ~~~~~~~~~~~~~~~~~~
 
-The channel serves each die queue by level, then age, one operation at a time per die. Different
+The channel serves each die queue by level, then age, one operation at a time per die. Age is the
+order in which commands entered the die queue. A command that the top holds back by a ceiling or by
+the entry kept for host reads can enter after a younger one, and is then served after it. Different
 dies of one channel overlap, because the bus serves another die while one is busy.
 
 Staging
@@ -389,8 +404,16 @@ running, and no core register changes.
 
 No port accepts a transfer while the logic behind it is in reset. A register access that is open
 when the core domain is reset completes after the core reset ends, and then reads reset values.
-An access that is open when the register side is reset is dropped, and the next access after both
-sides are out of reset completes normally.
+The acknowledge crosses back through a two-flop synchronizer, so an access whose ``csr_ack`` rises
+within three ``reg_clk`` cycles after ``core_rst_n`` falls may return the value read before the
+reset, and a write that is open at a core reset may be undone by it. ``csr_ack`` never rises while
+``core_rst_n`` is low. An access that is open when the register side is reset is dropped, and the
+next access after both sides are out of reset completes normally. A dropped write may or may not
+have taken effect.
+
+The NAND PHY and the NAND dies are reset together with the core domain. So no receive word arrives
+after a core reset for a transmit word sent before it, and a program that was suspended at a core
+reset is not resumed.
 
 In ``test_mode`` every register's reset comes straight from the reset pin, so that shifting the
 scan chains never resets the design.
@@ -408,8 +431,9 @@ read of a row being programmed                 starts after the program has ende
 two channels with nonzero sectors              one sector at a time on ``dec_tx``, round-robin order
 host and a channel on one staging bank         one access a cycle, round-robin; neither loses data
 intake and a grant on the descriptor memory    the grant first, intake one cycle later
-register access during a core reset            completes after the reset, with reset values
+register access during a core reset            completes after the reset, with reset values (see Resets)
 command to a busy slot                         rejected with status, the earlier command is unaffected
+command for a slot as that slot's status moves accepted or rejected, either may happen
 ============================================== ==========================================================
 
 Scrambler

@@ -52,7 +52,7 @@ fseq_csr           register file, with the ``reg_clk`` handshake in ``fseq_csr_b
 ================== ==========================================================================
 
 ``QUEUE_DEPTH`` lives in ``fseq_pkg`` because a hardened partition is instantiated without
-parameter overrides. It is 4, the planned depth. The accepted range is 2 to 8.
+parameter overrides. It is 3, within the accepted range of 2 to 8.
 
 Clocks, resets and modes
 ------------------------
