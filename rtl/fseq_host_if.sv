@@ -78,28 +78,43 @@ module fseq_host_if
   output logic status_event
 );
 
-  // Programs accepted ahead of their data; intake waits when this many are outstanding
-  localparam int PROGRAM_QUEUE = 8;
-  localparam int PROGRAM_COUNT_BITS = $clog2(PROGRAM_QUEUE + 1);
+  // Programs waiting for their data: one per slot, and one rejected program
+  localparam int PROGRAM_ORDER = SLOTS + 1;
+  localparam int PROGRAM_COUNT_BITS = $clog2(PROGRAM_ORDER + 1);
 
   // ---------------------------------------------------------------------------------------------
   // Command intake
   // Two command places: a command taken at an edge is written to the descriptor queue and the
   // scheduler in the next cycle, or waits there while a grant's read has the SRAM. Ready is
   // registered and drops only when both places are taken. A grant read causes that for one cycle,
-  // and so does a full queue of programs awaiting their data or of rejections awaiting status.
+  // and so do two rejections awaiting status or a full program order queue.
+  // The slot and the sector range are judged on the handshake, and the verdict travels with the
+  // command. A slot whose status moves on the same edge as the handshake still counts as busy.
+  descriptor_t incoming;
+  logic [4:0] incoming_end;
+  logic incoming_reject;
   logic command_valid;
+  logic [64:0] command_entry;
   logic [63:0] command;
+  logic command_reject;
   logic command_pop;
   logic command_push;
   logic [1:0] command_count;
   logic [1:0] command_count_next;
+  logic [SLOTS-1:0] busy_q;
+  logic [SLOTS-1:0] busy_clear;
+
+  assign incoming = descriptor_t'(host_cmd_data);
+  assign incoming_end = {1'b0, incoming.first} + {1'b0, incoming.count};
+  assign incoming_reject = busy_q[incoming.slot]
+                           | ((incoming.opcode == OP_READ || incoming.opcode == OP_PROGRAM) & incoming_end[4]);
 
   assign command_push = host_cmd_valid & host_cmd_ready;
   assign command_count_next = command_count + 2'(command_push) - 2'(command_pop);
+  assign {command_reject, command} = command_entry;
 
   fseq_top_fifo #(
-    .WIDTH(64),
+    .WIDTH(65),
     .DEPTH(2),
     .GATED(1'b1)
   ) u_command_fifo (
@@ -107,10 +122,10 @@ module fseq_host_if
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(command_push),
-    .push_data(host_cmd_data),
+    .push_data({incoming_reject, host_cmd_data}),
     .pop(command_pop),
     .head_valid(command_valid),
-    .head_data(command),
+    .head_data(command_entry),
     .count(command_count)
   );
 
@@ -123,31 +138,23 @@ module fseq_host_if
   end
 
   descriptor_t descriptor;
-  logic [4:0] sector_end;
-  logic range_bad;
-  logic slot_busy;
-  logic reject;
+  logic [3:0] sector_end;
   logic is_program;
   logic program_room;
   logic reject_room;
   logic accept;
-  logic [SLOTS-1:0] busy_q;
-  logic [SLOTS-1:0] busy_clear;
   logic [PROGRAM_COUNT_BITS-1:0] program_count;
   logic [1:0] reject_count;
 
   assign descriptor = descriptor_t'(command);
-  assign sector_end = {1'b0, descriptor.first} + {1'b0, descriptor.count};
-  assign range_bad = (descriptor.opcode == OP_READ || descriptor.opcode == OP_PROGRAM) && sector_end[4];
-  assign slot_busy = busy_q[descriptor.slot];
-  assign reject = range_bad | slot_busy;
+  assign sector_end = descriptor.first + descriptor.count;
   assign is_program = (descriptor.opcode == OP_PROGRAM);
-  assign program_room = ~is_program | (program_count < PROGRAM_COUNT_BITS'(PROGRAM_QUEUE));
+  assign program_room = ~is_program | (program_count < PROGRAM_COUNT_BITS'(PROGRAM_ORDER));
   assign reject_room = (reject_count < 2'd2);
 
   // A grant's read has the descriptor SRAM first; the command then waits in the FIFO
-  assign command_pop = command_valid & program_room & (reject ? reject_room : write_ready);
-  assign accept = command_pop & ~reject;
+  assign command_pop = command_valid & program_room & (command_reject ? reject_room : write_ready);
+  assign accept = command_pop & ~command_reject;
 
   assign write_valid = accept;
   assign write_desc = command;
@@ -160,18 +167,22 @@ module fseq_host_if
   assign new_ceiling = effective_ceiling(descriptor);
   assign new_staged = ~is_program;
 
-  // Busy slots and what the status needs of them
+  // Busy slots, and what the status and the program data routing need of them
   logic [1:0] info_opcode_q [SLOTS];
   logic [1:0] info_die_q [SLOTS];
   logic [3:0] info_last_q [SLOTS];
+  logic [1:0] info_channel_q [SLOTS];
+  logic [3:0] info_first_q [SLOTS];
 
   for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
     logic taken;
+    logic judged;
     logic info_clock;
-    logic [7:0] info_q;
+    logic [13:0] info_q;
 
     assign taken = accept & (descriptor.slot == 6'(i));
-    assign {info_opcode_q[i], info_die_q[i], info_last_q[i]} = info_q;
+    assign judged = command_push & ~incoming_reject & (incoming.slot == 6'(i));
+    assign {info_opcode_q[i], info_die_q[i], info_last_q[i], info_channel_q[i], info_first_q[i]} = info_q;
 
     fseq_clock_gate u_gate (
       .clock(core_clk),
@@ -184,14 +195,14 @@ module fseq_host_if
       if (!rst_n) begin
         info_q <= '0;
       end else begin
-        info_q <= {descriptor.opcode, descriptor.die, sector_end[3:0]};
+        info_q <= {descriptor.opcode, descriptor.die, sector_end, descriptor.channel, descriptor.first};
       end
     end
 
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         busy_q[i] <= 1'b0;
-      end else if (taken) begin
+      end else if (judged) begin
         busy_q[i] <= 1'b1;
       end else if (busy_clear[i]) begin
         busy_q[i] <= 1'b0;
@@ -204,9 +215,15 @@ module fseq_host_if
 
   // ---------------------------------------------------------------------------------------------
   // Program data routing
-  // A rejected program's data still arrive in command order, so they are taken and dropped.
+  // The program order queue keeps the slot of each accepted program, whose channel and sectors are
+  // in the slot's information. A rejected program keeps only its sector count, because its data
+  // still arrive in command order and are taken and dropped.
   logic program_valid;
-  logic [16:0] program_head;
+  logic [6:0] program_head;
+  logic program_drop;
+  logic [5:0] program_slot;
+  logic [3:0] program_first;
+  logic [3:0] program_count_field;
   logic program_pop;
   logic route_active_q;
   logic [5:0] route_owner_q;
@@ -227,8 +244,8 @@ module fseq_host_if
   // whether or not it is taken in this cycle, which keeps the grant's hold on the descriptor SRAM
   // out of the entries' clock gate enables.
   fseq_top_fifo #(
-    .WIDTH(17),
-    .DEPTH(PROGRAM_QUEUE),
+    .WIDTH(7),
+    .DEPTH(PROGRAM_ORDER),
     .GATED(1'b1),
     .CAPTURE(1'b1)
   ) u_program_fifo (
@@ -237,7 +254,7 @@ module fseq_host_if
     .scan_en(scan_en),
     .push(command_pop & is_program),
     .capture(command_valid & is_program & program_room),
-    .push_data({reject, descriptor.channel, descriptor.slot, descriptor.first, descriptor.count}),
+    .push_data({command_reject, command_reject ? {2'd0, descriptor.count} : descriptor.slot}),
     .pop(program_pop),
     .head_valid(program_valid),
     .head_data(program_head),
@@ -263,6 +280,10 @@ module fseq_host_if
     .count(data_count)
   );
 
+  assign program_drop = program_head[6];
+  assign program_slot = program_head[5:0];
+  assign program_first = info_first_q[program_slot];
+  assign program_count_field = program_drop ? program_head[3:0] : (info_last_q[program_slot] - program_first);
   assign program_pop = ~route_active_q & program_valid;
   assign host_write_valid = route_active_q & ~route_drop_q & data_valid;
   assign host_write_data = data_head;
@@ -287,11 +308,11 @@ module fseq_host_if
       host_wr_ready <= (data_count_next < 2'd2);
       if (program_pop) begin
         route_active_q <= 1'b1;
-        route_drop_q <= program_head[16];
-        route_channel_q <= program_head[15:14];
-        route_owner_q <= program_head[13:8];
-        route_sector_q <= program_head[7:4];
-        route_remaining_q <= program_head[3:0];
+        route_drop_q <= program_drop;
+        route_channel_q <= info_channel_q[program_slot];
+        route_owner_q <= program_slot;
+        route_sector_q <= program_first;
+        route_remaining_q <= program_count_field;
         route_first_q <= 1'b1;
         route_word_q <= '0;
       end else if (data_pop) begin
@@ -321,7 +342,7 @@ module fseq_host_if
     .core_clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push(command_pop & reject),
+    .push(command_pop & command_reject),
     .push_data({descriptor.opcode, descriptor.slot}),
     .pop(reject_pop),
     .head_valid(reject_valid),
