@@ -1,8 +1,9 @@
-// Host interface: takes commands from the host stream, rejects those whose slot is busy or whose
-// sector range runs past the page, and writes the others into the descriptor queue and the
-// scheduler. Program data are routed to staging sector by sector in command order. Read sectors go
-// out on the read stream with their slot and sector, and each completion becomes a status word; a
-// read's status waits until its last sector has left, with the uncorrectable flags of its sectors.
+// Host interface: takes commands from the host stream, rejects on the handshake those whose slot is
+// busy or whose sector range runs past the page, and writes the others into the descriptor queue
+// and the scheduler. Program data are routed to staging sector by sector in command order. Read
+// sectors go out on the read stream with their slot and sector, and each completion becomes a
+// status word. A read's status waits until its own last sector has left, and carries the
+// uncorrectable flags of its own sectors.
 module fseq_host_if
   import fseq_pkg::*;
 (
@@ -411,9 +412,12 @@ module fseq_host_if
   // Read sectors toward the host, and the uncorrectable flags of each die's reads
   // Open flags gather the sectors of a die's read as they are chosen. Choosing its last sector moves
   // them to the closed flags, where they wait for the read's status: closing until that sector has
-  // left on host_rd, then closed. The die's next read may send its sectors meanwhile, all but its
-  // last, which waits until the closed flags are free.
+  // left on host_rd, then closed, with the slot that it left under. The die's next read may send its
+  // sectors meanwhile, all but its last, which waits until the closed flags are free. The open flags
+  // rely on the staging crossbar choosing a die's read sectors in the order they came from the
+  // channel, so one read's sectors are never mixed with the next read's.
   logic [15:0] closed_flags_q [GLOBAL_DIES];
+  logic [5:0] closed_owner_q [GLOBAL_DIES];
   logic [GLOBAL_DIES-1:0] closing_q;
   logic [GLOBAL_DIES-1:0] closed_q;
   logic [GLOBAL_DIES-1:0] flags_clear;
@@ -478,6 +482,7 @@ module fseq_host_if
       if (!rst_n) begin
         closing_q[g] <= 1'b0;
         closed_q[g] <= 1'b0;
+        closed_owner_q[g] <= '0;
       end else begin
         if (selected && read_select_end) begin
           closing_q[g] <= 1'b1;
@@ -485,6 +490,7 @@ module fseq_host_if
         if (read_close && close_die == 4'(g)) begin
           closing_q[g] <= 1'b0;
           closed_q[g] <= 1'b1;
+          closed_owner_q[g] <= host_read_owner;
         end
         if (flags_clear[g]) begin
           closed_q[g] <= 1'b0;
@@ -502,20 +508,21 @@ module fseq_host_if
   // Read completions parked until their sectors have gone
   // A read's completion may reach the top while its sectors still wait for correction or for the
   // host. It is parked by die so that the channel's later completions, and the partition's buffer
-  // that waits on its completion register, are not held behind it. A die parks one completion, the
-  // oldest of its reads, which owns the die's closed flags.
+  // that waits on its completion register, are not held behind it. A die parks one completion. It
+  // leaves once the die's closed flags belong to its own slot, so completions and closes are paired
+  // by slot, not by the order they come in. Readiness is registered, and the candidate stage checks
+  // it again.
   logic [GLOBAL_DIES-1:0] parked_q;
+  logic [GLOBAL_DIES-1:0] park_ready_q;
   logic [22:0] park_word [GLOBAL_DIES];
   logic [GLOBAL_DIES-1:0] park_set;
   logic [GLOBAL_DIES-1:0] park_clear;
-  logic [GLOBAL_DIES-1:0] park_ready;
   logic [GLOBAL_DIES-1:0] park_pick;
   logic [3:0] park_die;
   logic [22:0] park_head;
   logic [22:0] candidate_done;
 
-  assign park_ready = parked_q & closed_q;
-  assign park_pick = park_ready & (~park_ready + 1'b1);
+  assign park_pick = park_ready_q & (~park_ready_q + 1'b1);
 
   always_comb begin
     park_die = '0;
@@ -555,6 +562,14 @@ module fseq_host_if
       end
     end
 
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        park_ready_q[g] <= 1'b0;
+      end else begin
+        park_ready_q[g] <= parked_q[g] & ~park_clear[g] & closed_q[g] & (closed_owner_q[g] == word_q[22:17]);
+      end
+    end
+
     assign park_word[g] = word_q;
 
     assert property (@(posedge core_clk) disable iff (!rst_n) !(park_set[g] && parked_q[g]));
@@ -591,21 +606,23 @@ module fseq_host_if
   always_comb begin
     case (scan_q)
       3'd4: scan_valid = reject_valid;
-      3'd5: scan_valid = (park_ready != '0);
+      3'd5: scan_valid = (park_ready_q != '0);
       default: scan_valid = done_head_valid[scan_q[1:0]];
     endcase
   end
   assign scan_done = done_head[scan_q[1:0]];
   assign scan_slot = scan_done[22:17];
 
-  // A completion from a channel finds a parked one of its die older than itself
+  // A read goes when its own slot holds the die's closed flags. A failed read is one that the
+  // channel retired for an absent die, with no sector, so it goes at once.
   assign candidate_global_die = {candidate_channel_q, candidate_die_q};
   assign candidate_is_read = ~candidate_reject_q & (candidate_opcode_q == OP_READ);
-  assign candidate_closed = closed_q[candidate_global_die] & (candidate_parked_q | ~parked_q[candidate_global_die]);
-  assign candidate_go = candidate_valid_q & ~hold_valid_q & (~candidate_is_read | candidate_closed);
-  assign candidate_park = candidate_valid_q & candidate_is_read & ~candidate_parked_q & ~parked_q[candidate_global_die]
-                          & ~closed_q[candidate_global_die];
-  assign candidate_uncorrectable = candidate_is_read ? closed_flags_q[candidate_global_die] : 16'd0;
+  assign candidate_closed = candidate_is_read & closed_q[candidate_global_die]
+                            & (closed_owner_q[candidate_global_die] == candidate_slot_q);
+  assign candidate_go = candidate_valid_q & ~hold_valid_q & (~candidate_is_read | candidate_fail_q | candidate_closed);
+  assign candidate_park = candidate_valid_q & candidate_is_read & ~candidate_fail_q & ~candidate_closed & ~candidate_parked_q
+                          & ~parked_q[candidate_global_die];
+  assign candidate_uncorrectable = candidate_closed ? closed_flags_q[candidate_global_die] : 16'd0;
   assign candidate_done = {candidate_slot_q, candidate_fail_q, candidate_nonzero_q};
 
   always_comb begin
@@ -622,7 +639,7 @@ module fseq_host_if
       end else begin
         done_pop[candidate_channel_q] = 1'b1;
       end
-      if (candidate_is_read) begin
+      if (candidate_closed) begin
         flags_clear[candidate_global_die] = 1'b1;
       end
     end
@@ -674,7 +691,7 @@ module fseq_host_if
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(candidate_go && candidate_parked_q && !closed_q[candidate_global_die]));
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(candidate_go && candidate_parked_q && !candidate_closed));
 
   // Hold register and the output register on the pins
   assign status_load = ~host_sts_valid | host_sts_ready;
