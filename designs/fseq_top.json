@@ -77,7 +77,8 @@
       "+test=registers",
       "+test=errors",
       "+test=mix +seed=1 +rounds=2",
-      "+test=catchup"
+      "+test=catchup",
+      "+test=reads_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -273,6 +273,7 @@ module fseq_tb;
   int slot_errors [64][16];
   int slot_generation [64];
   int reject_queue [64][$];
+  longint reject_cycle [64][$];
 
   // Rows held by outstanding operations, and what they leave readable
   int row_lock [bit [23:0]];
@@ -302,6 +303,10 @@ module fseq_tb;
   longint host_rd_gaps = 0;
   longint host_wr_stalls = 0;
   int unsigned statuses_total = 0;
+  int unsigned words_written = 0;
+
+  // Longest wait from a rejected command's handshake to its status, 0 for no limit
+  longint reject_latency_limit = 0;
 
   // Decoder returns per location, and those the host has taken
   int decoder_returned [location_t];
@@ -325,6 +330,7 @@ module fseq_tb;
   int read_sector = 0;
   bit [31:0] read_mask [256];
   bit read_mask_on = 1'b0;
+  bit read_orphan = 1'b0;
 
   function automatic void lock_row(input int slot, input int die, input bit [19:0] row);
     bit [23:0] key;
@@ -397,6 +403,7 @@ module fseq_tb;
       if (opcode == OPC_PROGRAM)
         fail("bench: a program that will be rejected was sent");
       reject_queue[slot].push_back(opcode);
+      reject_cycle[slot].push_back(cycle);
       return;
     end
 
@@ -475,9 +482,14 @@ module fseq_tb;
         fail($sformatf("rejected status %016h for slot %0d, which was not to be rejected", w, slot));
       else begin
         int expected;
+        longint taken;
         expected = reject_queue[slot].pop_front();
+        taken = reject_cycle[slot].pop_front();
         if (opcode != expected)
           fail($sformatf("rejected status %016h carries opcode %0d, the command had %0d", w, opcode, expected));
+        if (reject_latency_limit > 0 && cycle - taken > reject_latency_limit)
+          fail($sformatf("rejected status %016h sent %0d cycles after its command moved on host_cmd, not at once", w,
+                         cycle - taken));
       end
       return;
     end
@@ -492,18 +504,27 @@ module fseq_tb;
 
     corrected = '0;
     uncorrectable = '0;
-    expect_fail = 1'b0;
-    if (d[7:6] == OPC_READ) begin
+    expect_fail = slot_expect_fail[slot];
+    if (d[7:6] == OPC_READ && expect_fail) begin
+      if (slot_next_sector[slot] != int'(d[39:36]))
+        fail($sformatf("status of %s, which was to fail, after %0d of its sectors on host_rd", desc_name(d),
+                       slot_next_sector[slot] - int'(d[39:36])));
+    end
+    else if (d[7:6] == OPC_READ) begin
+      bit [15:0] own;
+      own = '0;
       for (int k = int'(d[39:36]); k <= int'(d[39:36]) + int'(d[43:40]); k++) begin
+        own[k] = 1'b1;
         corrected[k] = slot_errors[slot][k] > 0;
         uncorrectable[k] = slot_errors[slot][k] > 24;
       end
       if (slot_next_sector[slot] != int'(d[39:36]) + int'(d[43:40]) + 1)
         fail($sformatf("status of %s before its sectors: %0d of %0d sent", desc_name(d),
                        slot_next_sector[slot] - int'(d[39:36]), int'(d[43:40]) + 1));
+      if (((w[47:32] | w[31:16]) & ~own) != 0)
+        fail($sformatf("status %016h of %s flags sectors %04h outside its own %04h", w, desc_name(d),
+                       (w[47:32] | w[31:16]) & ~own, own));
     end
-    else
-      expect_fail = slot_expect_fail[slot];
 
     if (w[8] != expect_fail)
       fail($sformatf("status of %s: fail bit %0b, expected %0b", desc_name(d), w[8], expect_fail));
@@ -533,13 +554,24 @@ module fseq_tb;
     slot = int'(host_rd_slot);
     sector = int'(host_rd_sector);
 
+    // A sector of no known read is counted through, so that it is reported once
+    if (read_orphan) begin
+      read_word = (read_word + 1) % 128;
+      read_orphan = read_word != 0;
+      return;
+    end
+
     if (read_word == 0) begin
       bit [63:0] d;
       d = slot_desc[slot];
       if (!slot_active[slot] || d[7:6] != OPC_READ) begin
-        fail($sformatf("read data for slot %0d, which has no read", slot));
+        fail($sformatf("read data for slot %0d sector %0d, which has no read", slot, sector));
+        read_orphan = 1'b1;
+        read_word = 1;
         return;
       end
+      if (slot_expect_fail[slot])
+        fail($sformatf("read data of %s sector %0d, a read that must fail without sectors", desc_name(d), sector));
       if (sector != slot_next_sector[slot] || sector > int'(d[39:36]) + int'(d[43:40]))
         fail($sformatf("read data of %s: sector %0d, expected sector %0d", desc_name(d), sector,
                        slot_next_sector[slot]));
@@ -687,6 +719,7 @@ module fseq_tb;
         if (write_word == 0)
           write_cycle[write_jobs[0]].delete();
         write_cycle[write_jobs[0]].push_back(cycle);
+        words_written++;
         write_word++;
         if (write_word == write_job_words(write_jobs[0])) begin
           void'(write_jobs.pop_front());
@@ -1518,6 +1551,7 @@ module fseq_tb;
         slot_locks[s].delete();
       end
       reject_queue[s].delete();
+      reject_cycle[s].delete();
     end
     row_lock.delete();
     reset_slot_pools();
@@ -1527,6 +1561,7 @@ module fseq_tb;
     write_jobs.delete();
     write_word = 0;
     read_word = 0;
+    read_orphan = 1'b0;
     cmd_queue.delete();
     decoder_reset();
     statuses_seen = 0;
@@ -2969,6 +3004,69 @@ module fseq_tb;
              caught > 0 ? real'(watch_caught_cycles) / real'(caught) : 0.0);
   endtask
 
+  // A read on a given slot
+  task automatic read_in_slot(input int slot, input int die, input bit [19:0] row, input int first, input int count,
+                              input int level, input bit claimed);
+    location_t where;
+    if (!claimed && !claim_slot(slot))
+      fail($sformatf("bench: slot %0d is not free", slot));
+    where = location(die, row, first);
+    lock_row(slot, die, row);
+    submit(descriptor(slot, OPC_READ, level, 0, die, row, first, count,
+                      expect_image.exists(where) ? expect_image[where].seed : 16'h0));
+  endtask
+
+  // Two reads on one channel behind earlier reads of the same channel, all queued while host_rd and
+  // host_sts are stopped. The earlier reads hold the channel's completion path, so both sector
+  // buffers finish their sectors before either read's completion can leave. host_sts then runs
+  // freely while host_rd trickles, and every status must follow its own sectors with its own flags.
+  task automatic order_case(input string what, input int prefix_dies [3], input int prefix, input int slot_a,
+                            input int die_a, input int first_a, input int count_a, input int slot_b, input int die_b,
+                            input int first_b, input int count_b);
+    int slot;
+    wait_quiet(20000, what);
+    rd_ready_percent = 0;
+    sts_ready_percent = 0;
+    cycles(4);
+    if (!claim_slot(slot_a) || !claim_slot(slot_b))
+      fail($sformatf("bench: %s: slot %0d or %0d is not free", what, slot_a, slot_b));
+    for (int i = 0; i < prefix; i++)
+      op_read(prefix_dies[i % 3], 20'h00101 + 20'(i / 3), i % 16, 0, 1, 1'b0, slot);
+    cycles(400 + 700 * prefix);
+    read_in_slot(slot_a, die_a, 20'h00100, first_a, count_a, 1, 1'b1);
+    read_in_slot(slot_b, die_b, 20'h00100, first_b, count_b, 1, 1'b1);
+    cycles(2500 + 300 * (count_a + count_b + prefix));
+    sts_ready_percent = 100;
+    rd_ready_percent = 20;
+    wait_quiet(30000, what);
+    rd_ready_percent = 100;
+  endtask
+
+  task automatic test_reads_order();
+    int channel_2 [3] = '{8, 8, 8};
+    int channel_3 [3] = '{12, 12, 12};
+    watchdog_cycles = 300000;
+    preload_factory(3, 0, 0);
+
+    // Two one-sector clean reads of global die 9, slots 41 and 42
+    for (int prefix = 2; prefix <= 6; prefix++)
+      order_case($sformatf("die 9 slots 41 and 42 behind %0d reads", prefix), channel_2, prefix, 41, 9, 11, 0, 42, 9,
+                 4, 0);
+
+    // A clean sector of die 15 in slot 25, then three nonzero sectors of die 13 in slot 1, with the
+    // correction block holding dec_tx_ready low in long stretches
+    dec_hold_low = 700;
+    dec_hold_high = 300;
+    for (int prefix = 2; prefix <= 6; prefix++) begin
+      for (int k = 7; k <= 9; k++)
+        error_plan[location(13, 20'h00100, k)] = 3 + k;
+      order_case($sformatf("die 15 slot 25 and die 13 slot 1 behind %0d reads", prefix), channel_3, prefix, 25, 15,
+                 12, 0, 1, 13, 7, 2);
+    end
+    dec_hold_low = 0;
+    dec_holding = 1'b0;
+  endtask
+
   // Random traffic. With +rounds=N one run holds N rounds, the later ones drawn from seed + 1 on,
   // and the decoder returns in order on odd seeds and out of order on even ones.
   task automatic test_mix();
@@ -3076,6 +3174,7 @@ module fseq_tb;
       "errors": test_errors();
       "mix": test_mix();
       "catchup": test_catchup();
+      "reads_order": test_reads_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
