@@ -78,7 +78,11 @@
       "+test=errors",
       "+test=mix +seed=1 +rounds=2",
       "+test=catchup",
-      "+test=reads_order"
+      "+test=reads_order",
+      "+test=busy_slot",
+      "+test=program_intake",
+      "+test=absent_read",
+      "+test=reset_csr"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3067,6 +3067,247 @@ module fseq_tb;
     dec_holding = 1'b0;
   endtask
 
+  // A program on a given slot
+  task automatic program_in_slot(input int slot, input int die, input bit [19:0] row, input int first, input int count,
+                                 input int level);
+    if (!claim_slot(slot))
+      fail($sformatf("bench: slot %0d is not free", slot));
+    lock_row(slot, die, row);
+    slot_makes_readable[slot] = 1'b1;
+    slot_readable_die[slot] = die;
+    slot_readable[slot].row = row;
+    slot_readable[slot].low = first;
+    slot_readable[slot].high = first + count;
+    submit(descriptor(slot, OPC_PROGRAM, level, 0, die, row, first, count, row_seed(die, row)));
+  endtask
+
+  // A command for a busy slot waits at the port behind programs whose data are held back. It must be
+  // rejected at once, reach no die, and leave the slot's earlier command alone.
+  task automatic busy_slot_case(input string what, input int busy_slot, input int first_program, input int die_a,
+                                input int die_b, input int die_c, input int opcode);
+    int slot;
+    int from_a;
+    int from_c;
+    longint start;
+    bit [19:0] scratch;
+    bit [63:0] late;
+    wait_quiet(20000, what);
+
+    // Die A erases for 3,000 cycles
+    from_a = die_log[die_a].size();
+    from_c = die_log[die_c].size();
+    scratch = next_scratch_row(die_a);
+    t_erase = 3000;
+    op_erase(die_a, scratch, 0, 1'b0, slot);
+    wait_log(die_a, from_a, LOG_ERASE, scratch, 2000, what);
+    while (phy_rb_n[die_a / 4][die_a % 4] != 1'b0)
+      @(posedge core_clk);
+    t_erase = 2000;
+
+    // The read of die A on the busy slot, ten programs without data, then the late command
+    wr_gap_percent = 100;
+    read_in_slot(busy_slot, die_a, 20'h00101, 2, 1, 2, 1'b0);
+    for (int i = 0; i < 10; i++)
+      program_in_slot(first_program + i, die_b, next_fresh_row(die_b), i % 16, 0, 1);
+    case (opcode)
+      OPC_ERASE: late = descriptor(busy_slot, OPC_ERASE, 3, 0, die_c, next_scratch_row(die_c), 0, 0, 16'h0);
+      default: late = descriptor(busy_slot, OPC_READ, 3, 0, die_c, 20'h00100, 0, 3, row_seed(die_c, 20'h00100));
+    endcase
+    submit(late);
+    while (cmd_queue.size() != 0)
+      @(posedge core_clk);
+    start = cycle;
+    while (reject_queue[busy_slot].size() != 0 && cycle - start < reject_latency_limit)
+      @(posedge core_clk);
+    if (reject_queue[busy_slot].size() != 0)
+      fail($sformatf("%s: no rejected status within %0d cycles of the handshake of %s", what, reject_latency_limit,
+                     desc_name(late)));
+
+    // The program data follow 200 cycles after the read's status
+    run_and_wait(busy_slot, 8000, what);
+    cycles(200);
+    wr_gap_percent = 0;
+    wait_quiet(20000, what);
+    if (die_log[die_c].size() != from_c)
+      fail($sformatf("%s: the rejected command for slot %0d reached die %0d:%s", what, busy_slot, die_c,
+                     sequence_text(die_c, from_c)));
+  endtask
+
+  task automatic test_busy_slot();
+    watchdog_cycles = 80000;
+    t_program = 300;
+    reject_latency_limit = 64;
+    preload_factory(2, 0, 0);
+    busy_slot_case("erase for busy host slot 1", 1, 10, 2, 6, 11, OPC_ERASE);
+    busy_slot_case("read for busy background slot 33", 33, 42, 7, 12, 1, OPC_READ);
+    reject_latency_limit = 0;
+  endtask
+
+  // Count of cycles in which host_cmd_ready was low with a command waiting, from a start cycle on
+  task automatic intake_window(input longint limit, input string what, output longint taken, output longint stalls);
+    longint start;
+    longint stall_from;
+    start = cycle;
+    stall_from = cmd_stall_cycles;
+    while (cmd_queue.size() != 0 && cycle - start < limit)
+      @(posedge core_clk);
+    taken = cycle - start;
+    stalls = cmd_stall_cycles - stall_from;
+    if (cmd_queue.size() != 0)
+      fail($sformatf("%s: %0d commands still waiting at host_cmd after %0d cycles, host_cmd_ready low in %0d of them",
+                     what, cmd_queue.size(), limit, stalls));
+  endtask
+
+  // Intake while programs wait for their data, and staging for program data
+  task automatic test_program_intake();
+    int slot;
+    int read_slot;
+    int sizes [5] = '{3, 3, 3, 3, 3};
+    int dies [5] = '{0, 5, 10, 15, 4};
+    longint taken;
+    longint stalls;
+    int unsigned words_from;
+    int unsigned words_taken;
+    watchdog_cycles = 60000;
+    t_program = 200;
+    preload_factory(2, 0, 0);
+
+    // Sixteen programs for die 6 with their data held back, then a level-3 host read of die 13. No
+    // grant happens while they are taken, so host_cmd_ready has no reason to fall.
+    wr_gap_percent = 100;
+    for (int i = 0; i < 16; i++)
+      op_program(6, next_fresh_row(6), i % 16, 0, i % 4, 0, 1'b0, slot);
+    op_read(13, 20'h00101, 0, 1, 3, 1'b0, read_slot);
+    intake_window(400, "sixteen programs without data and a host read", taken, stalls);
+    $display("program intake: 17 commands taken in %0d cycles, host_cmd_ready low in %0d with one waiting", taken,
+             stalls);
+    if (stalls > 2)
+      fail($sformatf("host_cmd_ready low in %0d cycles with a command waiting while sixteen programs waited for data and no grant read the descriptor memory",
+                     stalls));
+    if (slot_active[read_slot])
+      run_and_wait(read_slot, 4000, "host read behind programs without data");
+    else
+      fail("the level-3 host read behind sixteen programs without data was not accepted");
+    if (words_written != 0)
+      fail("bench: program data moved while they were held back");
+    wr_gap_percent = 0;
+    wait_quiet(30000, "programs after their data");
+
+    // Grants off: five four-sector programs with all their data offered. Staging must take twelve
+    // sectors before host_wr_ready stays low. Two more words may sit in the port's input register.
+    csr_write_reg(REG_CTRL, 32'h2);
+    words_from = words_written;
+    for (int i = 0; i < 5; i++)
+      op_program(dies[i], next_fresh_row(dies[i]), 4 * i % 13, sizes[i], 1, 0, 1'b0, slot);
+    cycles(2600);
+    words_taken = words_written - words_from;
+    $display("program staging: host_wr took %0d words with grants off", words_taken);
+    if (words_taken < 1536)
+      fail($sformatf("host_wr took %0d words with grants off, then host_wr_ready stayed low; staging has twelve sectors (1536 words) for program data",
+                     words_taken));
+    if (words_taken > 1538)
+      fail($sformatf("host_wr took %0d words with grants off, more than staging holds for program data", words_taken));
+    csr_write_reg(REG_CTRL, 32'h3);
+    wait_quiet(30000, "programs staged with grants off");
+  endtask
+
+  // A read of an absent die is answered with fail and no sectors, and frees its slot
+  task automatic test_absent_read();
+    int dies [3] = '{6, 11, 0};
+    int slots [3] = '{1, 2, 33};
+    int firsts [3] = '{0, 3, 15};
+    int counts [3] = '{0, 3, 0};
+    int levels [3] = '{0, 3, 2};
+    int from;
+    int slot;
+    watchdog_cycles = 40000;
+    preload_factory(2, 0, 0);
+    for (int i = 0; i < 3; i++) begin
+      csr_write_reg(REG_DIE_ENABLE, 32'h0000_FFFF & ~(32'h1 << dies[i]));
+      from = die_log[dies[i]].size();
+      next_expect_fail = 1'b1;
+      read_in_slot(slots[i], dies[i], 20'h00100, firsts[i], counts[i], levels[i], 1'b0);
+      run_and_wait(slots[i], 5000, $sformatf("read of absent die %0d", dies[i]));
+      if (die_log[dies[i]].size() != from)
+        fail($sformatf("a read reached die %0d while DIE_ENABLE marked it absent", dies[i]));
+      if (slot_active[slots[i]])
+        break;
+      csr_write_reg(REG_DIE_ENABLE, 32'h0000_FFFF);
+
+      // The slot takes its next command
+      read_in_slot(slots[i], dies[i], 20'h00101, 0, 0, 1, 1'b0);
+      wait_quiet(10000, $sformatf("slot %0d after the read of an absent die", slots[i]));
+    end
+  endtask
+
+  // Register reads across a core reset that falls just after the core side has performed them
+  real core_fall_time = -1.0;
+  real ack_rise_time = -1.0;
+  bit ack_rise_in_reset = 1'b0;
+  bit csr_ack_last = 1'b0;
+
+  always @(negedge core_rst_n)
+    core_fall_time = $realtime;
+
+  always @(posedge reg_clk) begin
+    if (csr_ack && !csr_ack_last) begin
+      ack_rise_time = $realtime;
+      ack_rise_in_reset = !core_rst_n;
+    end
+    csr_ack_last = csr_ack;
+  end
+
+  task automatic reset_read_case(input bit [7:0] addr, input bit [31:0] earlier, input bit [31:0] reset_value,
+                                 input int delay, input int hold);
+    bit [31:0] data;
+    bit ok;
+    bit in_window;
+    string what;
+    what = $sformatf("register %02h read, core reset %0d core_clk cycles after csr_req for %0d cycles", addr, delay,
+                     hold);
+    if (addr != REG_ID)
+      csr_write_reg(addr, earlier);
+    repeat (3) @(posedge reg_clk);
+    core_fall_time = -1.0;
+    ack_rise_time = -1.0;
+    fork
+      csr_access(1'b0, addr, 32'h0, data, ok);
+      begin
+        @(posedge csr_req);
+        repeat (delay) @(posedge core_clk);
+        core_reset_pulse(hold);
+      end
+    join
+    if (!ok)
+      return;
+    // An acknowledge that rose before the reset closed the access, which then reads the earlier value
+    if (ack_rise_time < core_fall_time) begin
+      if (data != earlier)
+        fail($sformatf("%s: reads %08h before the reset, expected %08h", what, data, earlier));
+    end
+    else begin
+      in_window = ack_rise_time <= core_fall_time + 3.0 * 40.0;
+      if (ack_rise_in_reset && !in_window)
+        fail($sformatf("%s: csr_ack rose %0.1f ns after core_rst_n fell, with the core still in reset", what,
+                       ack_rise_time - core_fall_time));
+      if (data != reset_value && !(in_window && data == earlier))
+        fail($sformatf("%s: reads %08h, expected the reset value %08h%s", what, data, reset_value,
+                       in_window ? $sformatf(" or %08h from before the reset", earlier) : ""));
+    end
+    csr_expect(addr, reset_value, 32'hFFFF_FFFF, $sformatf("reset value after %s", what));
+  endtask
+
+  task automatic test_reset_csr();
+    int holds [3] = '{2, 12, 46};
+    watchdog_cycles = 60000;
+    for (int h = 0; h < 3; h++)
+      for (int delay = 2; delay <= 22; delay++) begin
+        reset_read_case(REG_CTRL, 32'h1, 32'h3, delay, holds[h]);
+        reset_read_case(REG_DIE_ENABLE, 32'h0000_B7ED, 32'h0000_FFFF, delay, holds[h]);
+        reset_read_case(REG_ID, 32'h4653_4551, 32'h4653_4551, delay, holds[h]);
+      end
+  endtask
+
   // Random traffic. With +rounds=N one run holds N rounds, the later ones drawn from seed + 1 on,
   // and the decoder returns in order on odd seeds and out of order on even ones.
   task automatic test_mix();
@@ -3175,6 +3416,10 @@ module fseq_tb;
       "mix": test_mix();
       "catchup": test_catchup();
       "reads_order": test_reads_order();
+      "busy_slot": test_busy_slot();
+      "program_intake": test_program_intake();
+      "absent_read": test_absent_read();
+      "reset_csr": test_reset_csr();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
