@@ -70,19 +70,14 @@
       "+test=preempt",
       "+test=remainders",
       "+test=queue",
-      "+test=order",
-      "+test=slots",
+      "+test=order,slots",
       "+test=backpressure",
       "+test=resets",
       "+test=registers",
       "+test=errors",
       "+test=mix +seed=1 +rounds=2",
       "+test=catchup",
-      "+test=reads_order",
-      "+test=busy_slot",
-      "+test=program_intake",
-      "+test=absent_read",
-      "+test=reset_csr"
+      "+test=reads_order,busy_slot,program_intake,absent_read,reset_csr"
     ],
     "timescale": "1ns/1ps"
   },

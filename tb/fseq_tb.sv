@@ -183,6 +183,7 @@ module fseq_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   longint watchdog_cycles = 400000;
+  longint test_start_cycle = 0;
 
   // Host stream knobs, in percent
   int cmd_gap_percent = 0;
@@ -1235,7 +1236,7 @@ module fseq_tb;
       report();
       $finish;
     end
-    if (cycle > watchdog_cycles) begin
+    if (cycle - test_start_cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       dump_state();
       report();
@@ -3098,7 +3099,7 @@ module fseq_tb;
     from_c = die_log[die_c].size();
     scratch = next_scratch_row(die_a);
     t_erase = 3000;
-    op_erase(die_a, scratch, 0, 1'b0, slot);
+    op_erase(die_a, scratch, 0, busy_slot < 32, slot);
     wait_log(die_a, from_a, LOG_ERASE, scratch, 2000, what);
     while (phy_rb_n[die_a / 4][die_a % 4] != 1'b0)
       @(posedge core_clk);
@@ -3162,7 +3163,6 @@ module fseq_tb;
   task automatic test_program_intake();
     int slot;
     int read_slot;
-    int sizes [5] = '{3, 3, 3, 3, 3};
     int dies [5] = '{0, 5, 10, 15, 4};
     longint taken;
     longint stalls;
@@ -3175,6 +3175,7 @@ module fseq_tb;
     // Sixteen programs for die 6 with their data held back, then a level-3 host read of die 13. No
     // grant happens while they are taken, so host_cmd_ready has no reason to fall.
     wr_gap_percent = 100;
+    words_from = words_written;
     for (int i = 0; i < 16; i++)
       op_program(6, next_fresh_row(6), i % 16, 0, i % 4, 0, 1'b0, slot);
     op_read(13, 20'h00101, 0, 1, 3, 1'b0, read_slot);
@@ -3188,7 +3189,7 @@ module fseq_tb;
       run_and_wait(read_slot, 4000, "host read behind programs without data");
     else
       fail("the level-3 host read behind sixteen programs without data was not accepted");
-    if (words_written != 0)
+    if (words_written != words_from)
       fail("bench: program data moved while they were held back");
     wr_gap_percent = 0;
     wait_quiet(30000, "programs after their data");
@@ -3198,7 +3199,7 @@ module fseq_tb;
     csr_write_reg(REG_CTRL, 32'h2);
     words_from = words_written;
     for (int i = 0; i < 5; i++)
-      op_program(dies[i], next_fresh_row(dies[i]), 4 * i % 13, sizes[i], 1, 0, 1'b0, slot);
+      op_program(dies[i], next_fresh_row(dies[i]), 4 * i % 13, 3, 1, 0, 1'b0, slot);
     cycles(2600);
     words_taken = words_written - words_from;
     $display("program staging: host_wr took %0d words with grants off", words_taken);
@@ -3334,6 +3335,76 @@ module fseq_tb;
   endtask
 
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "preempt": test_preempt();
+      "remainders": test_remainders();
+      "queue": test_queue();
+      "order": test_order();
+      "slots": test_slots();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "registers": test_registers();
+      "errors": test_errors();
+      "mix": test_mix();
+      "catchup": test_catchup();
+      "reads_order": test_reads_order();
+      "busy_slot": test_busy_slot();
+      "program_intake": test_program_intake();
+      "absent_read": test_absent_read();
+      "reset_csr": test_reset_csr();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Bench defaults, a core reset and empty flash between two tests of one run
+  task automatic between_tests(input string name);
+    longint start;
+    core_reset_pulse(8);
+    start = cycle;
+    while (!nand_idle() && cycle - start < 20000)
+      @(posedge core_clk);
+    cycles(20);
+    t_read = 300;
+    t_program = 1500;
+    t_erase = 2000;
+    t_suspend = 20;
+    cmd_gap_percent = 0;
+    wr_gap_percent = 0;
+    rd_ready_percent = 100;
+    sts_ready_percent = 100;
+    early_write = 1'b0;
+    hold_through_reset = 1'b0;
+    wr_burst_min = 0;
+    wr_burst_max = 0;
+    dec_ready_percent = 100;
+    dec_hold_low = 0;
+    dec_hold_high = 0;
+    dec_holding = 1'b0;
+    dec_latency_min = 2;
+    dec_latency_max = 10;
+    dec_gap_percent = 0;
+    dec_reorder = 1'b0;
+    for (int c = 0; c < channel_total; c++)
+      phy_ready_percent[c] = 100;
+    for (int g = 0; g < die_total; g++) begin
+      fail_next[g] = 1'b0;
+      readable[g].delete();
+    end
+    suspend_enabled = 1'b1;
+    reject_latency_limit = 0;
+    traffic_outstanding_limit = 10;
+    order_count = 12;
+    expect_image.delete();
+    factory_image.delete();
+    flash_index.delete();
+    flash_used = 0;
+    error_plan.delete();
+    test_start_cycle = cycle;
+    $display("next test %s at cycle %0d", name, cycle);
+  endtask
+
   initial begin
     for (int s = 0; s < slot_total; s++) begin
       slot_active[s] = 1'b0;
@@ -3402,26 +3473,31 @@ module fseq_tb;
     core_rst_n = 1'b1;
     repeat (12) @(posedge core_clk);
 
-    case (test_name)
-      "workload": test_workload();
-      "preempt": test_preempt();
-      "remainders": test_remainders();
-      "queue": test_queue();
-      "order": test_order();
-      "slots": test_slots();
-      "backpressure": test_backpressure();
-      "resets": test_resets();
-      "registers": test_registers();
-      "errors": test_errors();
-      "mix": test_mix();
-      "catchup": test_catchup();
-      "reads_order": test_reads_order();
-      "busy_slot": test_busy_slot();
-      "program_intake": test_program_intake();
-      "absent_read": test_absent_read();
-      "reset_csr": test_reset_csr();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests in turn, with a core reset between them
+    begin
+      string remaining;
+      bit first;
+      int unsigned errors_before;
+      remaining = test_name;
+      first = 1'b1;
+      while (remaining.len() > 0) begin
+        int comma;
+        string name;
+        comma = -1;
+        for (int i = remaining.len() - 1; i >= 0; i--)
+          if (remaining[i] == ",")
+            comma = i;
+        name = (comma < 0) ? remaining : remaining.substr(0, comma - 1);
+        remaining = (comma < 0) ? "" : remaining.substr(comma + 1, remaining.len() - 1);
+        if (!first)
+          between_tests(name);
+        first = 1'b0;
+        errors_before = errors;
+        run_test(name);
+        if (name != test_name)
+          $display("test %s: %0d errors", name, errors - errors_before);
+      end
+    end
     finish_run();
   end
 
