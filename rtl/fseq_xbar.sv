@@ -104,15 +104,15 @@ module fseq_xbar
 
   // Shared slots that each side can always get, whatever the other holds. The rest go to whoever
   // asks first. The program minimum keeps a host that is slow to take its read data from stopping
-  // the write stream, and the read minimum keeps programs on every channel from leaving reads only
-  // their kept slots, which cannot keep a channel busy.
-  localparam int READ_SHARE_MIN = 4;
+  // the write stream. The read minimum keeps programs from leaving reads only their kept slots,
+  // which cannot keep a channel busy, and is held only while read data are in staging, so that
+  // with no reads program data fill all 12 shared slots.
+  localparam int READ_SHARE_MIN = 7;
   localparam int PROGRAM_SHARE_MIN = 3;
 
-  // Program sectors of one channel in staging at a time: one being fetched by the channel and the
-  // next. Host data arrive in command order, so sectors staged further ahead only hold slots that
-  // reads and the channels of later programs need.
-  localparam int PROGRAM_AHEAD = 2;
+  // Cycles that a channel waits for a program sector on the host stream before the read minimum
+  // gives way
+  localparam int FETCH_PATIENCE = 255;
 
   // Words a channel's write buffer holds. The port stops one word short of full, and the writer is
   // urgent from there on.
@@ -368,8 +368,10 @@ module fseq_xbar
   logic [3:0] reads_shared;
   logic [3:0] programs_shared;
   logic [3:0] free_shared;
-  logic [3:0] read_reserve;
   logic [3:0] program_reserve;
+  logic [3:0] read_reserve;
+  logic reads_active;
+  logic fetch_waiting;
   logic read_may_share;
   logic program_may_share;
   logic [CHANNELS-1:0] channel_take;
@@ -383,9 +385,18 @@ module fseq_xbar
   assign programs_shared = count12(busy_q[STAGE_SLOTS-1:CHANNELS] & ~for_read_q[STAGE_SLOTS-1:CHANNELS]);
   assign free_shared = 4'(SHARED_SLOTS) - reads_shared - programs_shared;
   assign program_reserve = (programs_shared < 4'(PROGRAM_SHARE_MIN)) ? 4'(PROGRAM_SHARE_MIN) - programs_shared : 4'd0;
-  assign read_reserve = (reads_shared < 4'(READ_SHARE_MIN)) ? 4'(READ_SHARE_MIN) - reads_shared : 4'd0;
-  assign read_may_share = (reads_shared < 4'(READ_SHARE_MIN)) | (free_shared > program_reserve);
-  assign program_may_share = (programs_shared < 4'(PROGRAM_SHARE_MIN)) | (free_shared > read_reserve);
+
+  // Reads are active while a read sector is in staging or a channel holds or wants a slot beyond its
+  // kept one
+  assign reads_active = (reads_shared != 4'd0) | ((bound_q[CHANNELS-1:0] & busy_q[CHANNELS-1:0]) != '0) | ~&channel_spare_valid;
+  assign read_reserve = (reads_active && reads_shared < 4'(READ_SHARE_MIN)) ? 4'(READ_SHARE_MIN) - reads_shared : 4'd0;
+
+  // A channel waiting for a program sector that is still on the host stream overrides the read
+  // minimum, and reads give way to a host writer without a spare that may share. The program whose
+  // data are arriving then always gets the slots that its own channel frees, so the write stream
+  // cannot stall behind slots held by programs that wait for that program's die.
+  assign program_may_share = (programs_shared < 4'(PROGRAM_SHARE_MIN)) | (free_shared > read_reserve) | fetch_waiting;
+  assign read_may_share = ((reads_shared < 4'(READ_SHARE_MIN)) | (free_shared > program_reserve)) & (host_spare_valid_q | ~program_may_share);
 
   always_comb begin
     allocate = '0;
@@ -438,13 +449,9 @@ module fseq_xbar
   logic host_grant;
   logic host_first_word;
   logic staged_next;
-  logic [2:0] ahead_q [CHANNELS];
-  logic host_room;
 
-  // A new sector starts only while its channel has fewer than PROGRAM_AHEAD sectors in staging
-  assign host_room = host_spare_valid_q & (ahead_q[host_write_channel] < 3'(PROGRAM_AHEAD));
   assign host_write_slot = (host_word_q == 7'd0) ? host_spare_q : host_slot_q;
-  assign request[WRITE_HOST] = host_write_valid & ((host_word_q != 7'd0) | host_room);
+  assign request[WRITE_HOST] = host_write_valid & ((host_word_q != 7'd0) | host_spare_valid_q);
   assign urgent[WRITE_HOST] = 1'b0;
   assign request_bank[WRITE_HOST] = host_word_q[1:0];
   assign request_address[WRITE_HOST] = {host_write_slot, host_word_q[6:2]};
@@ -860,6 +867,38 @@ module fseq_xbar
     end
   end
 
+  // Channels whose idle reader found its sector neither staged nor being written, so that the
+  // program waits for the host stream
+  logic [CHANNELS-1:0] missed_q;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_missed
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        missed_q[c] <= 1'b0;
+      end else if (lookup_q == 2'(c)) begin
+        missed_q[c] <= request_pending[c] & ~request_start[c] & program_idle[c] & (match == '0);
+      end else if (request_start[c]) begin
+        missed_q[c] <= 1'b0;
+      end
+    end
+  end
+
+  // The read minimum gives way only after a miss has lasted about a sector time, because a short
+  // wait is covered by the partition's sector buffers and reads need the slots more
+  logic [7:0] miss_cycles_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_cycles_q <= '0;
+    end else if (missed_q == '0) begin
+      miss_cycles_q <= '0;
+    end else if (!fetch_waiting) begin
+      miss_cycles_q <= miss_cycles_q + 8'd1;
+    end
+  end
+
+  assign fetch_waiting = (miss_cycles_q == 8'(FETCH_PATIENCE));
+
   // ---------------------------------------------------------------------------------------------
   // Host reads: one sector at a time, any ready read sector whose predecessor on its die has gone
   // Each slot's readiness is judged a cycle ahead and registered. A slot can only become more
@@ -1059,26 +1098,6 @@ module fseq_xbar
   assign request_last[WRITE_DECODER] = 1'b0;
   assign write_data[WRITE_DECODER] = decoder_write_data;
   assign decoder_grant = grant[WRITE_DECODER];
-
-  // ---------------------------------------------------------------------------------------------
-  // Program sectors of each channel in staging
-  for (genvar c = 0; c < CHANNELS; c++) begin : gen_ahead
-    logic up;
-    logic down;
-
-    assign up = host_first_word & (host_write_channel == 2'(c));
-    assign down = program_done[c];
-
-    always_ff @(posedge core_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        ahead_q[c] <= '0;
-      end else begin
-        ahead_q[c] <= ahead_q[c] + 3'(up) - 3'(down);
-      end
-    end
-
-    assert property (@(posedge core_clk) disable iff (!rst_n) !(down && !up && ahead_q[c] == '0));
-  end
 
   // ---------------------------------------------------------------------------------------------
   // Slot table
