@@ -59,8 +59,8 @@ reason = "scan flops are swapped in before the power grid and the eight chains a
 # Register port crossing: a four-phase handshake between reg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_bridge.request_q", "u_csr_bridge.acknowledge_q"]
-reason = "the request, registered on reg_clk, and the acknowledge, registered on core_clk, each cross through a two-flop synchronizer"
+from = ["u_csr_bridge.request_q", "u_csr_bridge.acknowledge_q", "u_csr_bridge.core_ready_q"]
+reason = "the request, registered on reg_clk, and the acknowledge and the core's ready flag, registered on core_clk, each cross through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -70,7 +70,7 @@ reason = "the requester holds address, write select and data from request to ack
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_bridge.read_word_q"]
-reason = "the read word is held on core_clk while the acknowledge is high; reg_clk captures it only once the synchronized acknowledge is seen"
+reason = "the read word has no core reset and is loaded only when the core takes a new request, which after a core reset waits until the core has seen the request low. It is therefore held from the acknowledge until the reg side has dropped its request, also across a core reset, and reg_clk captures it only once the synchronized acknowledge is seen with the request still high"
 
 # Resets: asserted asynchronously, released through each domain's synchronizer
 [[crossing]]
