@@ -103,11 +103,11 @@ estimate_wires
 legalize_new_cells [instance_names]
 repair_design
 
-# Single-size gates left driving a long wire on a failing path (nand3_1, xnor2_1 at 0.05 pF take
-# 0.6 to 1 ns) get a buffer next to them, which repair_timing does not try on routed nets. They are
-# found on the extracted parasitics, before the repair changes what it estimates.
+# Single-size gates left driving a long wire on a failing path (nand3_1, o21ai_1, xnor2_1 take
+# 0.4 to 1 ns from 0.03 pF on) get a buffer next to them, which repair_timing does not try on routed
+# nets. They are found on the extracted parasitics, before the repair changes what it estimates.
 set long_net_cap 0.03
-set long_net_slew 0.5
+set long_net_slew 0.4
 set long_buffers 0
 tee -quiet -variable paths [list report_checks -path_delay max -scenes slow -slack_max $eco_setup_margin \
   -group_path_count 200 -endpoint_path_count 1 -fields {cap slew} -format full]
