@@ -202,3 +202,55 @@ found, with the fix now in the RTL or the bench and the check that shows it.
      - The ``queue`` run fills every slot and lets the program data arrive while the queue drains.
        The case was written with the RTL in view, not independently of it.
      - sign-off mutants (run 040: caught)
+
+Top-level defects
+-----------------
+
+The rows below are faults of the top level found against the interface specification after both
+levels had been laid out. Each bench case fails on the RTL before its fix. The five cases run
+together as ``test=reads_order,busy_slot,program_intake,absent_read,reset_csr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - Two reads of one channel, host_rd stalled: a partition released its second sector buffer
+       ahead of the first, so a read's status left before its own sector and with another read's
+       corrected flags (slot 25 reported sectors 7 and 8 of slot 1's read).
+     - high
+     - The partition releases its two sector buffers in the order they were reserved. The top pairs
+       a read's completion with the close of its own slot, not with the die's next close.
+     - ``test=reads_order``; the scoreboard fails any read status before its sectors or with a
+       flag outside its own sectors
+   * - D2
+     - A command for a busy slot waiting in the command FIFO behind programs without data was
+       judged only as it left, after the slot's status had gone, and was executed.
+     - high
+     - The slot and the sector range are judged on the handshake, and the slot is marked busy there.
+     - ``test=busy_slot``
+   * - D3
+     - Eight programs waiting for their data stopped command intake, and a channel's limit of two
+       program sectors in staging stopped host_wr with ten slots free.
+     - high
+     - The program order queue holds one entry per slot and one rejected program. Program data may
+       take every shared staging slot while no read needs them.
+     - ``test=program_intake`` (seventeen commands behind sixteen programs, and twelve sectors with
+       grants off)
+   * - D4
+     - A read of an absent die never got its status, because its fail completion waited for
+       sectors that never come, and the slot stayed busy.
+     - high
+     - A read completion with fail set leaves at once.
+     - ``test=absent_read``
+   * - D5
+     - A register read open across a core reset was acknowledged during the reset with 0.
+     - high
+     - The read word has no core reset, the core takes no request after a reset until it has seen
+       the request low, and the register side raises a request only while the core is in service.
+     - ``test=reset_csr`` (the reset swept over the access, held 2 and 46 cycles)

@@ -123,6 +123,9 @@ stream stays in command order.
 
 ``host_cmd_ready`` is held low for one cycle whenever a grant reads the descriptor memory in the
 cycle that the command would be written. A burst of grants therefore delays intake, never a grant.
+Programs waiting for their data do not hold intake back. ``host_cmd_ready`` is also low while two
+rejection statuses wait for ``host_sts`` and another rejected command waits behind them, and while
+65 programs, rejected ones included, wait for their data.
 
 Program data
 ~~~~~~~~~~~~
@@ -388,8 +391,11 @@ Staging
 -------
 
 The staging memory holds 16 sectors. One slot per channel is kept for that channel's reads.
-Program data use only the other 12. A slot is freed when the channel has taken a program sector,
-or when the host has taken a read sector.
+Program data use only the other 12, which they share with read sectors. Program data can always
+get 3 of them, and all 12 while no read sector is in staging or waiting for a slot. Otherwise 7 are
+held for reads, until a channel has waited 255 cycles for a program sector that is still to come on
+``host_wr``. A slot is freed when the channel has taken a program sector, or when the host has
+taken a read sector.
 
 Resets
 ------
@@ -406,8 +412,8 @@ No port accepts a transfer while the logic behind it is in reset. A register acc
 when the core domain is reset completes after the core reset ends, and then reads reset values.
 The acknowledge crosses back through a two-flop synchronizer, so an access whose ``csr_ack`` rises
 within three ``reg_clk`` cycles after ``core_rst_n`` falls may return the value read before the
-reset, and a write that is open at a core reset may be undone by it. ``csr_ack`` never rises while
-``core_rst_n`` is low. An access that is open when the register side is reset is dropped, and the
+reset, and a write that is open at a core reset may be undone by it. Outside that window
+``csr_ack`` never rises while ``core_rst_n`` is low. An access that is open when the register side is reset is dropped, and the
 next access after both sides are out of reset completes normally. A dropped write may or may not
 have taken effect.
 
