@@ -392,9 +392,9 @@ Staging
 
 The staging memory holds 16 sectors. One slot per channel is kept for that channel's reads.
 Program data use only the other 12, which they share with read sectors. Program data can always
-get 3 of them, and all 12 while no read sector is in staging or waiting for a slot. Otherwise 7 are
-held for reads, until a channel has waited 255 cycles for a program sector that is still to come on
-``host_wr``. A slot is freed when the channel has taken a program sector, or when the host has
+get 3 of them, and all 12 while no read is granted to a channel, in staging or waiting for a slot.
+Otherwise 9 are held for reads, until a channel has waited 255 cycles for a program sector that is
+still to come on ``host_wr``. A slot is freed when the channel has taken a program sector, or when the host has
 taken a read sector.
 
 Resets

@@ -418,6 +418,27 @@ module fseq_top
     .status_event(status_event)
   );
 
+  // Reads granted to a channel and not yet completed, which keep staging's read share
+  logic [SLOTS-1:0] read_granted_q;
+  logic reads_granted_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_granted_q <= '0;
+      reads_granted_q <= 1'b0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (cmd_valid_q[c] && cmd_desc_q[c][7:6] == OP_READ) begin
+          read_granted_q[cmd_desc_q[c][5:0]] <= 1'b1;
+        end
+        if (done_valid[c] && done_ready[c]) begin
+          read_granted_q[done_slot[c]] <= 1'b0;
+        end
+      end
+      reads_granted_q <= (read_granted_q != '0);
+    end
+  end
+
   fseq_xbar u_xbar (
     .core_clk(core_clk),
     .rst_n(rst_n),
@@ -445,6 +466,7 @@ module fseq_top
     .host_write_sector(host_write_sector),
     .host_write_channel(host_write_channel),
     .host_write_first(host_write_first),
+    .reads_granted(reads_granted_q),
     .staged_valid(staged_valid),
     .staged_slot(staged_slot),
     .host_read_valid(host_read_valid),

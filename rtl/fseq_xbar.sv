@@ -38,6 +38,7 @@ module fseq_xbar
   input  logic [5:0] host_write_owner,
   input  logic [3:0] host_write_sector,
   input  logic [1:0] host_write_channel,
+  input  logic reads_granted,
   input  logic host_write_first,
   output logic staged_valid,
   output logic [5:0] staged_slot,
@@ -105,9 +106,10 @@ module fseq_xbar
   // Shared slots that each side can always get, whatever the other holds. The rest go to whoever
   // asks first. The program minimum keeps a host that is slow to take its read data from stopping
   // the write stream. The read minimum keeps programs from leaving reads only their kept slots,
-  // which cannot keep a channel busy, and is held only while read data are in staging, so that
-  // with no reads program data fill all 12 shared slots.
-  localparam int READ_SHARE_MIN = 7;
+  // which cannot keep a channel busy. It is held only while a read is granted or its data are in
+  // staging, so that with no reads program data fill all 12 shared slots. Below 9, reads of the
+  // workload bench lost 5 to 15 cycles a sector on some seeds.
+  localparam int READ_SHARE_MIN = 9;
   localparam int PROGRAM_SHARE_MIN = 3;
 
   // Cycles that a channel waits for a program sector on the host stream before the read minimum
@@ -386,9 +388,9 @@ module fseq_xbar
   assign free_shared = 4'(SHARED_SLOTS) - reads_shared - programs_shared;
   assign program_reserve = (programs_shared < 4'(PROGRAM_SHARE_MIN)) ? 4'(PROGRAM_SHARE_MIN) - programs_shared : 4'd0;
 
-  // Reads are active while a read sector is in staging or a channel holds or wants a slot beyond its
-  // kept one
-  assign reads_active = (reads_shared != 4'd0) | ((bound_q[CHANNELS-1:0] & busy_q[CHANNELS-1:0]) != '0) | ~&channel_spare_valid;
+  // Reads are active while a read is granted and not yet complete, a read sector is in staging, or a
+  // channel holds or wants a slot beyond its kept one
+  assign reads_active = reads_granted | (reads_shared != 4'd0) | ((bound_q[CHANNELS-1:0] & busy_q[CHANNELS-1:0]) != '0) | ~&channel_spare_valid;
   assign read_reserve = (reads_active && reads_shared < 4'(READ_SHARE_MIN)) ? 4'(READ_SHARE_MIN) - reads_shared : 4'd0;
 
   // A channel waiting for a program sector that is still on the host stream overrides the read
