@@ -415,3 +415,30 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - not routed
      - as run 041
      - as run 041
+   * - `043 <043-top-defects-relayout.rst>`__
+     - fseq_channel
+     - the mended RTL from synthesis to GDS by make from an empty folder (flow of 389a9c5); sign-off with ``--record`` on e61b0dc fails on setup alone
+     - -0.061 / -0.270 (flow final); -0.0625 / -0.292 (sign-off); placed -0.009, global routes -0.284
+     - +0.211 / +0.056 (sign-off +0.211 / +0.058)
+     - 0
+     - 0 router violations; sign-off drc and lvs pass
+     - 17,340 in synthesis
+     - 446,596 cells (sign-off)
+   * - `043 <043-top-defects-relayout.rst>`__
+     - fseq_channel
+     - trial, not kept: in the second ECO round, each gate at the end of three buffers in series on a failing path takes its input two buffers up (24 gates)
+     - -0.493 / -4.914 (repair estimate; -0.048 without)
+     - +0.217 / +0.055
+     - not routed
+     - not routed
+     - as above
+     - as above
+   * - `043 <043-top-defects-relayout.rst>`__
+     - fseq_top
+     - the mended RTL (e61b0dc) from synthesis to the global routes, with crowded pins spread (525 cells; highest bin 0.282, then 0.242 pins/um2)
+     - -0.911 / -75.6 (global routes, repaired; -1.846 before); placed -0.302 / -16.8, tree -0.624 / -43.4
+     - -0.244 / -0.273 (global routes)
+     - 0 (10.58 m)
+     - not routed
+     - 40,611 in synthesis, 11,721 flops
+     - 1,595,001 in synthesis
