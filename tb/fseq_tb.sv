@@ -3335,6 +3335,119 @@ module fseq_tb;
   endtask
 
 
+  // Every slot holds a one-sector program whose data are held back, so the host interface keeps 64
+  // programs in its order queue. Intake must not stall on them, and once the data flow every
+  // program must land in its own row, which a read of each row shows.
+  task automatic test_program_backlog();
+    int slot;
+    int dies [64];
+    bit [19:0] rows [64];
+    int firsts [64];
+    longint taken;
+    longint stalls;
+    int unsigned words_from;
+    watchdog_cycles = 60000;
+    t_program = 200;
+
+    // Programs without data
+    wr_gap_percent = 100;
+    words_from = words_written;
+    for (int i = 0; i < slot_total; i++) begin
+      dies[i] = (i * 5) % 16;
+      rows[i] = next_fresh_row(dies[i]);
+      firsts[i] = (i * 7) % 16;
+      op_program(dies[i], rows[i], firsts[i], 0, i % 4, (i / 4) % 4, i >= 32, slot);
+    end
+    intake_window(600, "64 programs without data", taken, stalls);
+    $display("program backlog: 64 programs taken in %0d cycles, host_cmd_ready low in %0d with one waiting", taken,
+             stalls);
+    if (stalls > 2)
+      fail($sformatf("host_cmd_ready low in %0d cycles with a command waiting while fewer than 65 programs waited for data",
+                     stalls));
+    cycles(200);
+    if (words_written != words_from || statuses_seen != 0)
+      fail("bench: a program moved while all program data were held back");
+
+    // Data in command order
+    wr_gap_percent = 0;
+    wait_quiet(40000, "64 programs after their data");
+
+    // Read back
+    for (int i = 0; i < slot_total; i++)
+      op_read(dies[i], rows[i], firsts[i], 0, i % 4, 1'b0, slot);
+    wait_quiet(30000, "reads of the 64 programmed rows");
+  endtask
+
+  // Ceilings on channel 1. A background erase and a background read carry ceiling fields that must
+  // be ignored, a background copyback holds its effective ceiling up to its suspend point, and
+  // STATUS stays 0. Then a program of die 4 is cut by a core reset in its data phase, and die 4
+  // takes the next program right after the reset.
+  task automatic test_ceiling_fields();
+    int slot;
+    int slot_erase;
+    int slot_read;
+    int slot_copy;
+    int from [4];
+    bit [19:0] scratch;
+    bit [19:0] dest;
+    bit [19:0] row;
+    longint done_cycle;
+    watchdog_cycles = 40000;
+    preload_factory(3, 0, 0);
+    for (int d = 0; d < 4; d++)
+      from[d] = die_log[4 + d].size();
+
+    // Background erase and read with ceiling 3 in their descriptors
+    scratch = next_scratch_row(5);
+    get_slot(1'b1, slot_erase);
+    lock_row(slot_erase, 5, scratch);
+    submit(descriptor(slot_erase, OPC_ERASE, 1, 3, 5, scratch, 0, 0, 16'h0));
+    get_slot(1'b1, slot_read);
+    lock_row(slot_read, 6, 20'h00100);
+    submit(descriptor(slot_read, OPC_READ, 0, 3, 6, 20'h00100, 0, 3, row_seed(6, 20'h00100)));
+    op_read(5, 20'h00101, 0, 0, 0, 1'b0, slot);
+    op_read(6, 20'h00101, 0, 0, 0, 1'b0, slot);
+    wait_log(5, from[1], LOG_ERASE, scratch, 3000, "background erase with a ceiling field");
+    wait_log(6, from[2], LOG_READ, 20'h00100, 3000, "background read with a ceiling field");
+    csr_expect(REG_CEILING_LO, 32'h0, 32'h0FF0_0000, "no ceiling for a background erase or read");
+    csr_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS beside a background erase and read");
+
+    // Copyback at level 1 with ceiling 2; a read at level 2 waits for its suspend point, one at
+    // level 3 does not
+    dest = next_fresh_row(4);
+    op_copyback(4, 20'h00101, dest, 1, 2, slot_copy);
+    wait_ceiling(4, 4'b0100, 1500, "copyback with ceiling 2 granted");
+    csr_expect(REG_CEILING_LO, 32'h0004_0000, 32'hFFFF_FFFF, "CEILING_LO with die 4 at 2 alone");
+    csr_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS while a copyback holds a ceiling");
+    op_read(4, 20'h00100, 0, 0, 2, 1'b0, slot);
+    op_read(4, 20'h00102, 0, 0, 3, 1'b0, slot);
+    wait_log(4, from[0], LOG_CB_PROGRAM, dest, 8000, "copyback with ceiling 2");
+    wait_ceiling(4, 4'b0000, 400, "suspend point of the copyback clears its ceiling");
+    csr_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the copyback's suspend point");
+    wait_quiet(20000, "copyback with ceiling 2");
+    expect_sequence(4, from[0], $sformatf(" C00101 Q%05h R00102 R00100", dest), "reads against a copyback at ceiling 2");
+    done_cycle = log_cycle(4, from[0], LOG_DONE, dest);
+    if (log_cycle(4, from[0], LOG_READ, 20'h00100) > done_cycle || count_log(4, from[0], LOG_SUSPEND) == 0)
+      fail("the level-2 read did not preempt the copyback at its suspend point");
+    op_read(4, dest, 0, 1, 0, 1'b0, slot);
+    wait_quiet(10000, "read of the copyback's destination");
+    csr_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the ceiling traffic");
+
+    // Program cut by a core reset, then the next program of the die at once
+    row = next_fresh_row(4);
+    from[0] = die_log[4].size();
+    op_program(4, row, 0, 3, 1, 0, 1'b0, slot);
+    wait_log(4, from[0], LOG_PROGRAM, row, 4000, "program before the core reset");
+    cycles(300);
+    core_reset_pulse(8);
+    cycles(6);
+    row = next_fresh_row(4);
+    op_program(4, row, 2, 1, 0, 0, 1'b0, slot);
+    run_and_wait(slot, 8000, "first program after the core reset");
+    op_read(4, row, 2, 1, 0, 1'b0, slot);
+    wait_quiet(10000, "read back after the core reset");
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3354,6 +3467,8 @@ module fseq_tb;
       "program_intake": test_program_intake();
       "absent_read": test_absent_read();
       "reset_csr": test_reset_csr();
+      "program_backlog": test_program_backlog();
+      "ceiling_fields": test_ceiling_fields();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
