@@ -207,8 +207,9 @@ Top-level defects
 -----------------
 
 The rows below are faults of the top level found against the interface specification after both
-levels had been laid out. Each bench case fails on the RTL before its fix. The five cases run
-together as ``test=reads_order,busy_slot,program_intake,absent_read,reset_csr``.
+levels had been laid out. Each bench case fails on the RTL before its fix. The five cases share
+one run with the later ``program_backlog`` and ``ceiling_fields`` cases, as
+``test=reads_order,busy_slot,program_intake,absent_read,reset_csr,program_backlog,ceiling_fields``.
 
 .. list-table::
    :header-rows: 1
