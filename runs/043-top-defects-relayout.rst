@@ -10,9 +10,9 @@ an empty folder. Figures are the flow's own OpenSTA and router counts unless cal
 Bench
 -----
 
-The five cases run together as one bench run (``+test=reads_order,busy_slot,program_intake,
-absent_read,reset_csr``), and ``order`` and ``slots`` now share one, since sign-off takes twelve
-runs at most. On the RTL before the mends (bd95a25) each case failed with its own first error:
+The five cases run in one bench run, with two more that were added against surviving mutants
+(below), and ``order`` and ``slots`` now share one, since sign-off takes twelve runs at most.
+On the RTL before the mends (bd95a25) each case failed with its own first error:
 
 ============== ===================================================================================
 Case           First error on bd95a25
@@ -31,6 +31,19 @@ reset_csr      register 04 read, core reset 5 core_clk cycles after csr_req for 
 All five pass on e61b0dc, as do the other runs: sign-off's lock, design, bench (16 items), coverage
 and mutant checks of the top pass with ``--only`` (bench 267 cycles a sector, read latency 9
 cycles; mutants 26 of 30 and 19 of 20).
+
+Five mutants of the top survived: a fetch error never reset, the STATUS read, a copyback term of
+the suspend ceiling, an inverted clock on entry 33 of the program order queue, and the die-select
+update during a held read. Two cases were added to the same run against them, ``program_backlog``
+(all 64 slots hold programs waiting for data, then the data flow and every row is read back) and
+``ceiling_fields`` (ceilings of background erases, reads and a copyback, STATUS during that
+traffic, and a program cut by a core reset). The mutant check on them still lists all five (26 of
+30 and 19 of 20, 1,098 s). Four cannot show at the ports: the top cuts host data into whole
+sectors, so no fetch error can arise; STATUS is 0 unless the partition breaks the ceiling
+protocol; the changed ceiling value goes out only without a suspend event, when the top ignores
+it; and entry 33 is never read in the cycle it is written. The fifth keeps the last die selected
+between operations, which the specification does not forbid. The bench's runs now take 48 s of
+simulation in all, over the 40 s that sign-off advises.
 
 The staging share and the sector figure
 ---------------------------------------

@@ -84,7 +84,14 @@ Open, each listed in `signoff/pending` where sign-off sees it:
 - Surviving mutants of the top's bench (run 043): a fetch error never reset, the STATUS register
   read, a copyback's suspend ceiling, a clock gate of the program order queue's 34th entry, and a
   die-select update during a held read; of the partition's: a copyback's suspend ceiling, the end
-  of a program's bus phase and the remainder copy.
+  of a program's bus phase and the remainder copy. Two bench cases were added against the top's
+  five (``program_backlog``, 64 programs waiting for data; ``ceiling_fields``, ceilings, STATUS
+  and a program cut by a core reset) and none of the five was caught. Four of them change nothing
+  that the ports show: no sequence at the ports makes a sector of the wrong length, STATUS can
+  only be 0 without a protocol error, the ceiling value that the mutant changes is reported
+  without a suspend event, and the queue's entry 33 is never read in the cycle it is written. The
+  fifth keeps the last die selected between operations, which the interface specification does
+  not forbid.
 - Top electrical before the mends (run 040): `test_mode` slew on three diode pins and one flop
   output 0.7 fF over its limit; the ECO's port buffer (eecf821) has not reached a routed database.
 - Flat timing across the levels (run 040, before the mends): shift-mode setup -0.745 ns on 6,178
