@@ -47,7 +47,6 @@ module fseq_host_if
   output logic [63:0] host_write_data,
   output logic [5:0] host_write_owner,
   output logic [3:0] host_write_sector,
-  output logic [1:0] host_write_channel,
   output logic host_write_first,
   input  logic host_read_valid,
   output logic host_read_ready,
@@ -172,18 +171,17 @@ module fseq_host_if
   logic [1:0] info_opcode_q [SLOTS];
   logic [1:0] info_die_q [SLOTS];
   logic [3:0] info_last_q [SLOTS];
-  logic [1:0] info_channel_q [SLOTS];
   logic [3:0] info_first_q [SLOTS];
 
   for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
     logic taken;
     logic judged;
     logic info_clock;
-    logic [13:0] info_q;
+    logic [11:0] info_q;
 
     assign taken = accept & (descriptor.slot == 6'(i));
     assign judged = command_push & ~incoming_reject & (incoming.slot == 6'(i));
-    assign {info_opcode_q[i], info_die_q[i], info_last_q[i], info_channel_q[i], info_first_q[i]} = info_q;
+    assign {info_opcode_q[i], info_die_q[i], info_last_q[i], info_first_q[i]} = info_q;
 
     fseq_clock_gate u_gate (
       .clock(core_clk),
@@ -196,7 +194,7 @@ module fseq_host_if
       if (!rst_n) begin
         info_q <= '0;
       end else begin
-        info_q <= {descriptor.opcode, descriptor.die, sector_end, descriptor.channel, descriptor.first};
+        info_q <= {descriptor.opcode, descriptor.die, sector_end, descriptor.first};
       end
     end
 
@@ -216,7 +214,7 @@ module fseq_host_if
 
   // ---------------------------------------------------------------------------------------------
   // Program data routing
-  // The program order queue keeps the slot of each accepted program, whose channel and sectors are
+  // The program order queue keeps the slot of each accepted program, whose sectors are
   // in the slot's information. A rejected program keeps only its sector count, because its data
   // still arrive in command order and are taken and dropped.
   logic program_valid;
@@ -230,7 +228,6 @@ module fseq_host_if
   logic [5:0] route_owner_q;
   logic [3:0] route_sector_q;
   logic [3:0] route_remaining_q;
-  logic [1:0] route_channel_q;
   logic route_first_q;
   logic route_drop_q;
   logic [6:0] route_word_q;
@@ -290,7 +287,6 @@ module fseq_host_if
   assign host_write_data = data_head;
   assign host_write_owner = route_owner_q;
   assign host_write_sector = route_sector_q;
-  assign host_write_channel = route_channel_q;
   assign host_write_first = route_first_q;
   assign data_pop = route_active_q & data_valid & (route_drop_q | host_write_ready);
 
@@ -301,7 +297,6 @@ module fseq_host_if
       route_owner_q <= '0;
       route_sector_q <= '0;
       route_remaining_q <= '0;
-      route_channel_q <= '0;
       route_first_q <= 1'b0;
       route_drop_q <= 1'b0;
       route_word_q <= '0;
@@ -310,7 +305,6 @@ module fseq_host_if
       if (program_pop) begin
         route_active_q <= 1'b1;
         route_drop_q <= program_drop;
-        route_channel_q <= info_channel_q[program_slot];
         route_owner_q <= program_slot;
         route_sector_q <= program_first;
         route_remaining_q <= program_count_field;

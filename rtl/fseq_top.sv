@@ -313,7 +313,6 @@ module fseq_top
   logic [63:0] host_write_data;
   logic [5:0] host_write_owner;
   logic [3:0] host_write_sector;
-  logic [1:0] host_write_channel;
   logic host_write_first;
   logic host_read_valid;
   logic host_read_ready;
@@ -389,7 +388,6 @@ module fseq_top
     .host_write_data(host_write_data),
     .host_write_owner(host_write_owner),
     .host_write_sector(host_write_sector),
-    .host_write_channel(host_write_channel),
     .host_write_first(host_write_first),
     .host_read_valid(host_read_valid),
     .host_read_ready(host_read_ready),
@@ -464,7 +462,6 @@ module fseq_top
     .host_write_data(host_write_data),
     .host_write_owner(host_write_owner),
     .host_write_sector(host_write_sector),
-    .host_write_channel(host_write_channel),
     .host_write_first(host_write_first),
     .reads_granted(reads_granted_q),
     .staged_valid(staged_valid),

@@ -37,7 +37,6 @@ module fseq_xbar
   input  logic [63:0] host_write_data,
   input  logic [5:0] host_write_owner,
   input  logic [3:0] host_write_sector,
-  input  logic [1:0] host_write_channel,
   input  logic reads_granted,
   input  logic host_write_first,
   output logic staged_valid,
