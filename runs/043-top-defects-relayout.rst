@@ -131,7 +131,8 @@ tree shallow, for the next run.
 Top
 ---
 
-The top was synthesized on e61b0dc: 40,611 cells with 11,721 flops (38,064 before the mends; the
+The top was synthesized on e61b0dc (954f4ef later removed an unused port and the logic behind it,
+which synthesis had already dropped): 40,611 cells with 11,721 flops (38,064 before the mends; the
 specification's limit is 48,000). Placed and repaired: -0.302 ns (TNS -16.8 ns), against -0.598 ns
 in run 040 on the RTL before the mends. After the clock tree it read -0.624 ns (TNS -43.4 ns),
 and after the global routes, with the crowded-pin spreading of run 041 (525 cells in bins over

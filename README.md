@@ -23,7 +23,8 @@ the table below come from runs 038 to 042, on the RTL before the mends, and are 
 
 Figures come from the runs in `runs/index.rst`. Run 043 is the mended RTL (e61b0dc): the
 partition built by make from an empty folder and signed off with `--record`, and the top from
-synthesis to the stage given in the run table. Runs 040 to 042 are the top on the RTL before the
+synthesis to the stage given in the run table. The RTL on main differs from it only by an unused
+port of the host interface and crossbar, removed in 954f4ef. Runs 040 to 042 are the top on the RTL before the
 mends: run 040 the matrix scheduler's full sign-off, runs 041 and 042 the collapsing queue (route
 and a stalled ECO round). Runs 006 and 009 are the bench sweep and the floorplan on older commits.
 
