@@ -325,6 +325,13 @@ module fseq_tb;
   int write_word = 0;
   longint write_cycle [64][$];
 
+  // Programs sent to be rejected. Their data still go out on host_wr as write jobs 64 and up, one
+  // per entry, so that they can be told from the slots' own jobs.
+  bit [63:0] reject_job_desc [64];
+  content_t reject_job_content [64][16];
+  int reject_job_next = 0;
+  int reject_program_job [64][$];
+
   // Host read stream
   int read_word = 0;
   int read_slot = 0;
@@ -401,10 +408,19 @@ module fseq_tb;
     commands_accepted++;
 
     if (slot_active[slot] || ((opcode == OPC_READ || opcode == OPC_PROGRAM) && first + count > 15)) begin
-      if (opcode == OPC_PROGRAM)
-        fail("bench: a program that will be rejected was sent");
+      if (opcode == OPC_PROGRAM) begin
+        if (reject_program_job[slot].size() == 0 || reject_job_desc[reject_program_job[slot][0]] != d)
+          fail($sformatf("bench: %s will be rejected and has no data of its own", desc_name(d)));
+        else
+          write_jobs.push_back(64 + reject_program_job[slot].pop_front());
+      end
       reject_queue[slot].push_back(opcode);
       reject_cycle[slot].push_back(cycle);
+      return;
+    end
+
+    if (opcode == OPC_PROGRAM && reject_program_job[slot].size() != 0 && reject_job_desc[reject_program_job[slot][0]] == d) begin
+      fail($sformatf("bench: %s was sent to be rejected and would be accepted", desc_name(d)));
       return;
     end
 
@@ -479,6 +495,8 @@ module fseq_tb;
 
     if (w[10]) begin
       rejects_seen++;
+      if ((w & ~64'h0000_0000_0000_04FF) != 0)
+        fail($sformatf("rejected status %016h has bits set beside slot, opcode and rejected", w));
       if (reject_queue[slot].size() == 0)
         fail($sformatf("rejected status %016h for slot %0d, which was not to be rejected", w, slot));
       else begin
@@ -635,6 +653,18 @@ module fseq_tb;
     cmd_queue.push_back(d);
   endtask
 
+  // A program that the design must reject. Its data are drawn here and sent in command order.
+  task automatic submit_rejected_program(input bit [63:0] d);
+    int entry;
+    entry = reject_job_next;
+    reject_job_next = (reject_job_next + 1) % 64;
+    reject_job_desc[entry] = d;
+    for (int k = 0; k <= int'(d[43:40]); k++)
+      reject_job_content[entry][k] = new_content(d[59:44]);
+    reject_program_job[int'(d[5:0])].push_back(entry);
+    cmd_queue.push_back(d);
+  endtask
+
   //--------------------------------------------------------------------------
   // Host streams
   //--------------------------------------------------------------------------
@@ -669,10 +699,16 @@ module fseq_tb;
     end
   end
 
-  function automatic bit [63:0] write_data_word(input int slot, input int index);
+  function automatic bit [63:0] write_job_desc(input int job);
+    return job < 64 ? slot_job_desc[job] : reject_job_desc[job - 64];
+  endfunction
+
+  function automatic bit [63:0] write_data_word(input int job, input int index);
     bit [63:0] d;
-    d = slot_job_desc[slot];
-    return plain64(slot_content[slot][int'(d[39:36]) + index / 128].id, index % 128);
+    if (job >= 64)
+      return plain64(reject_job_content[job - 64][index / 128].id, index % 128);
+    d = slot_job_desc[job];
+    return plain64(slot_content[job][int'(d[39:36]) + index / 128].id, index % 128);
   endfunction
 
   // Burst and idle lengths come from a sequence of their own, so that the host's word times do not
@@ -700,9 +736,9 @@ module fseq_tb;
     return 1'b0;
   endfunction
 
-  function automatic int write_job_words(input int slot);
+  function automatic int write_job_words(input int job);
     bit [63:0] d;
-    d = slot_job_desc[slot];
+    d = write_job_desc(job);
     return (int'(d[43:40]) + 1) * 128;
   endfunction
 
@@ -715,11 +751,16 @@ module fseq_tb;
       if (host_wr_valid && !host_wr_ready && core_rst_n)
         host_wr_stalls++;
       if (host_wr_valid && host_wr_ready && core_rst_n) begin
-        if (trace_phy && write_word % 128 == 0)
+        if (trace_phy && write_word % 128 == 0 && write_jobs[0] >= 64)
+          $display("host_wr cycle %0d slot %0d word %0d of a rejected program", cycle,
+                   reject_job_desc[write_jobs[0] - 64][5:0], write_word);
+        else if (trace_phy && write_word % 128 == 0)
           $display("host_wr cycle %0d slot %0d word %0d", cycle, write_jobs[0], write_word);
-        if (write_word == 0)
-          write_cycle[write_jobs[0]].delete();
-        write_cycle[write_jobs[0]].push_back(cycle);
+        if (write_jobs[0] < 64) begin
+          if (write_word == 0)
+            write_cycle[write_jobs[0]].delete();
+          write_cycle[write_jobs[0]].push_back(cycle);
+        end
         words_written++;
         write_word++;
         if (write_word == write_job_words(write_jobs[0])) begin
@@ -1553,6 +1594,7 @@ module fseq_tb;
       end
       reject_queue[s].delete();
       reject_cycle[s].delete();
+      reject_program_job[s].delete();
     end
     row_lock.delete();
     reset_slot_pools();
@@ -3448,6 +3490,90 @@ module fseq_tb;
     wait_quiet(10000, "read back after the core reset");
   endtask
 
+  // Rejected programs between accepted ones, all queued while host_wr is held back: one for a slot
+  // whose program still waits for its data, and one whose sectors run past the page. Both get a
+  // rejected status at once, and their data are still sent in command order and must be dropped.
+  task automatic test_rejected_data();
+    int slots [4] = '{5, 38, 17, 44};
+    int dies [4] = '{1, 6, 12, 9};
+    int firsts [4] = '{0, 3, 14, 15};
+    int counts [4] = '{1, 2, 1, 0};
+    bit [19:0] rows [4];
+    int rejected_dies [2] = '{11, 3};
+    bit [19:0] rejected_rows [2];
+    bit [63:0] rejected [2];
+    int from [16];
+    int slot;
+    int programs;
+    longint taken;
+    longint stalls;
+    int unsigned words_from;
+    int unsigned rejects_from;
+    int unsigned statuses_from;
+    int unsigned words_due;
+    watchdog_cycles = 40000;
+    t_program = 200;
+    reject_latency_limit = 64;
+    for (int g = 0; g < die_total; g++)
+      from[g] = die_log[g].size();
+    for (int i = 0; i < 4; i++)
+      rows[i] = next_fresh_row(dies[i]);
+    for (int r = 0; r < 2; r++)
+      rejected_rows[r] = next_fresh_row(rejected_dies[r]);
+    rejected[0] = descriptor(slots[0], OPC_PROGRAM, 2, 0, rejected_dies[0], rejected_rows[0], 2, 1,
+                             row_seed(rejected_dies[0], rejected_rows[0]));
+    rejected[1] = descriptor(50, OPC_PROGRAM, 1, 3, rejected_dies[1], rejected_rows[1], 13, 3,
+                             row_seed(rejected_dies[1], rejected_rows[1]));
+
+    // Commands in this order with no data: A0, A1, busy A0 slot, A2, past the page, A3
+    wr_gap_percent = 100;
+    words_from = words_written;
+    rejects_from = rejects_seen;
+    statuses_from = statuses_seen;
+    program_in_slot(slots[0], dies[0], rows[0], firsts[0], counts[0], 0);
+    program_in_slot(slots[1], dies[1], rows[1], firsts[1], counts[1], 1);
+    submit_rejected_program(rejected[0]);
+    program_in_slot(slots[2], dies[2], rows[2], firsts[2], counts[2], 3);
+    submit_rejected_program(rejected[1]);
+    program_in_slot(slots[3], dies[3], rows[3], firsts[3], counts[3], 2);
+    intake_window(400, "programs and rejected programs without data", taken, stalls);
+    cycles(200);
+    if (rejects_seen - rejects_from != 2)
+      fail($sformatf("%0d rejected statuses while program data were held back, expected 2", rejects_seen - rejects_from));
+    if (statuses_seen - statuses_from != 2 || words_written != words_from)
+      fail("bench: a program moved while all program data were held back");
+
+    // All data in command order, 14 sectors of which 6 belong to the rejected programs
+    wr_gap_percent = 0;
+    wait_quiet(20000, "programs after their data and the rejected programs' data");
+    words_due = 0;
+    for (int i = 0; i < 4; i++)
+      words_due += (counts[i] + 1) * 128;
+    for (int r = 0; r < 2; r++)
+      words_due += (int'(rejected[r][43:40]) + 1) * 128;
+    if (words_written - words_from != words_due)
+      fail($sformatf("host_wr took %0d words, the six programs have %0d", words_written - words_from, words_due));
+
+    // Only the accepted programs reach the dies
+    programs = 0;
+    for (int g = 0; g < die_total; g++)
+      programs += count_log(g, from[g], LOG_PROGRAM);
+    if (programs != 4)
+      fail($sformatf("%0d programs reached the dies, expected the 4 accepted ones", programs));
+    for (int r = 0; r < 2; r++)
+      if (die_log[rejected_dies[r]].size() != from[rejected_dies[r]])
+        fail($sformatf("the rejected %s reached die %0d:%s", desc_name(rejected[r]), rejected_dies[r],
+                       sequence_text(rejected_dies[r], from[rejected_dies[r]])));
+    for (int i = 0; i < 4; i++)
+      expect_sequence(dies[i], from[dies[i]], $sformatf(" P%05h", rows[i]),
+                      $sformatf("program on slot %0d beside rejected programs", slots[i]));
+
+    // Read back
+    for (int i = 0; i < 4; i++)
+      op_read(dies[i], rows[i], firsts[i], counts[i], 0, 1'b0, slot);
+    wait_quiet(10000, "reads of the rows programmed beside rejected programs");
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3469,6 +3595,7 @@ module fseq_tb;
       "reset_csr": test_reset_csr();
       "program_backlog": test_program_backlog();
       "ceiling_fields": test_ceiling_fields();
+      "rejected_data": test_rejected_data();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
