@@ -208,8 +208,8 @@ Top-level defects
 
 The rows below are faults of the top level found against the interface specification after both
 levels had been laid out. Each bench case fails on the RTL before its fix. The five cases share
-one run with the later ``program_backlog`` and ``ceiling_fields`` cases, as
-``test=reads_order,busy_slot,program_intake,absent_read,reset_csr,program_backlog,ceiling_fields``.
+one run with the later ``program_backlog``, ``ceiling_fields`` and ``rejected_data`` cases, as
+``test=reads_order,busy_slot,program_intake,absent_read,reset_csr,program_backlog,ceiling_fields,rejected_data``.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,8 @@ one run with the later ``program_backlog`` and ``ceiling_fields`` cases, as
      - The program order queue holds one entry per slot and one rejected program. Program data may
        take every shared staging slot while no read needs them.
      - ``test=program_intake`` (seventeen commands behind sixteen programs, and twelve sectors with
-       grants off)
+       grants off); ``test=rejected_data`` (the queue's dropping entries, with the data of two
+       rejected programs sent between four accepted ones)
    * - D4
      - A read of an absent die never got its status, because its fail completion waited for
        sectors that never come, and the slot stayed busy.

@@ -82,12 +82,14 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   readiness loop stay open.
 - The crossing check of the mended register bridge runs only in the top's full sign-off, so its
   new synchronizer for the core's ready flag has not been checked by it.
-- Weak points of the mends, found by reasoning and not by a failing test: no bench run sends the
-  data of a rejected program, so the program order queue's entry that drops them is untested;
-  the crossbar's override of the read share after a channel has waited 255 cycles for program
-  data was never triggered in any bench run; and the uncorrectable flags of a die's reads are
-  still gathered in the order the crossbar sends that die's read sectors, which is their arrival
-  order today.
+- Weak points of the mends, found by reasoning and not by a failing test: the crossbar's
+  override of the read share after a channel has waited 255 cycles for program data was never
+  triggered in any bench run, and the uncorrectable flags of a die's reads are still gathered in
+  the order the crossbar sends that die's read sectors, which is their arrival order today.
+- The data of rejected programs are sent and dropped in one case (``rejected_data``, a program
+  for a busy slot and one past the page end, between four accepted programs), which passes on
+  main. No run fills the program order queue to its 65th entry with a rejected program, and none
+  holds host_sts while rejections wait.
 - Surviving mutants of the top's bench (run 043): a fetch error never reset, the STATUS register
   read, a copyback's suspend ceiling, a clock gate of the program order queue's 34th entry, and a
   die-select update during a held read; of the partition's: a copyback's suspend ceiling, the end
