@@ -419,7 +419,8 @@ module fseq_tb;
       return;
     end
 
-    if (opcode == OPC_PROGRAM && reject_program_job[slot].size() != 0 && reject_job_desc[reject_program_job[slot][0]] == d) begin
+    if (opcode == OPC_PROGRAM && reject_program_job[slot].size() != 0
+        && reject_job_desc[reject_program_job[slot][0]] == d) begin
       fail($sformatf("bench: %s was sent to be rejected and would be accepted", desc_name(d)));
       return;
     end
@@ -3539,7 +3540,8 @@ module fseq_tb;
     intake_window(400, "programs and rejected programs without data", taken, stalls);
     cycles(200);
     if (rejects_seen - rejects_from != 2)
-      fail($sformatf("%0d rejected statuses while program data were held back, expected 2", rejects_seen - rejects_from));
+      fail($sformatf("%0d rejected statuses while program data were held back, expected 2",
+                     rejects_seen - rejects_from));
     if (statuses_seen - statuses_from != 2 || words_written != words_from)
       fail("bench: a program moved while all program data were held back");
 
