@@ -11,7 +11,9 @@ Bench
 -----
 
 The five cases run in one bench run, with two more that were added against surviving mutants
-(below), and ``order`` and ``slots`` now share one, since sign-off takes twelve runs at most.
+(below) and ``rejected_data``, which sends the data of a program for a busy slot and of one past
+the page end between accepted programs. ``order`` and ``slots`` now share one run, since sign-off
+takes twelve runs at most.
 On the RTL before the mends (bd95a25) each case failed with its own first error:
 
 ============== ===================================================================================
