@@ -116,10 +116,10 @@ Host command stream
 
 Each word on ``host_cmd`` is one descriptor. The command is accepted on its handshake. A command is
 rejected, and answered at once on ``host_sts`` with ``rejected`` set, when its slot still holds an
-earlier command whose status has not been sent, or, for a read or program, when ``first + count``
-is above 15. A rejected command is not executed and does not disturb the slot's earlier command. The host still sends
-the data of a rejected program on ``host_wr``, and the block accepts and discards them, so the data
-stream stays in command order.
+earlier command whose status has not been sent, or, for a read or program, when ``first + count`` is
+above 15. A rejected command is not executed and does not disturb the slot's earlier command. The
+host still sends the data of a rejected program on ``host_wr``, and the block accepts and discards
+them, so the data stream stays in command order.
 
 ``host_cmd_ready`` is held low for one cycle whenever a grant reads the descriptor memory in the
 cycle that the command would be written. A burst of grants therefore delays intake, never a grant.
@@ -131,9 +131,10 @@ Program data
 ~~~~~~~~~~~~
 
 Program data arrive on ``host_wr`` in command order: all sectors of one program, in sector order,
-before any of the next program. The data of a program are sent only after its command's handshake. A sector is 128 words of 64 bits. Word ``j`` holds bytes ``8j`` to
-``8j + 7`` of the sector, with byte ``8j`` in bits 7:0. At the PHY the same sector is 256 words of
-32 bits, the low half of a 64-bit word first.
+before any of the next program. The data of a program are sent only after its command's handshake. A
+sector is 128 words of 64 bits. Word ``j`` holds bytes ``8j`` to ``8j + 7`` of the sector, with byte
+``8j`` in bits 7:0. At the PHY the same sector is 256 words of 32 bits, the low half of a 64-bit
+word first.
 
 ``host_wr_ready`` is low while no staging slot is free for write data. A program is not granted to
 its die until its first sector is in staging, so a program whose data have not arrived never
@@ -362,22 +363,23 @@ program reaches its suspend point.
 Suspend points
 ~~~~~~~~~~~~~~
 
-The suspend point of a program or copyback is the start of its program array-busy time, right
-after CMD 10h. At that moment the channel reports the point (``evt_suspend`` with the operation's
-ceiling) for a background program or copyback, and the top clears the ceiling bit. From then until
-the operation ends, the operation's ceiling no longer applies in the channel either, so any host
-read queued for the die may start. The channel suspends the program (CMD 84h), runs the read,
-and resumes (CMD 13h). The channel decides to suspend on ``phy_rb_n``, so its CMD 84h can reach the
-die after the program has ended. The die then ignores that CMD 84h and the CMD 13h after the read,
-and its status still reports the program. Reads start in level and then age order. A read of the row that is being
-programmed waits until the program has ended, so it always returns the new data.
+The suspend point of a program or copyback is the start of its program array-busy time, right after
+CMD 10h. At that moment the channel reports the point (``evt_suspend`` with the operation's ceiling)
+for a background program or copyback, and the top clears the ceiling bit. From then until the
+operation ends, the operation's ceiling no longer applies in the channel either, so any host read
+queued for the die may start. The channel suspends the program (CMD 84h), runs the read, and resumes
+(CMD 13h). The channel decides to suspend on ``phy_rb_n``, so its CMD 84h can reach the die after
+the program has ended. The die then ignores that CMD 84h and the CMD 13h after the read, and its
+status still reports the program. Reads start in level and then age order. A read of the row that is
+being programmed waits until the program has ended, so it always returns the new data.
 
 Only host reads start during a suspended program. A program, erase or copyback, and a background
-read, waits until the running operation has ended. A read of the programmed row is passed over,
-so it does not hold back the reads queued behind it. It can still occupy the entry kept for host
-reads, and a later read that would preempt then waits for the rest of the program, at most one
-program time. The protocol models found this case, and the plan accepts it. The page register is never used between a copyback's read and program halves.
-Erase is never suspended. Program suspend is used only when CTRL bit 1 is 1.
+read, waits until the running operation has ended. A read of the programmed row is passed over, so
+it does not hold back the reads queued behind it. It can still occupy the entry kept for host reads,
+and a later read that would preempt then waits for the rest of the program, at most one program
+time. The protocol models found this case, and the plan accepts it. The page register is never used
+between a copyback's read and program halves. Erase is never suspended. Program suspend is used only
+when CTRL bit 1 is 1.
 
 Order within a die
 ~~~~~~~~~~~~~~~~~~
@@ -390,12 +392,12 @@ dies of one channel overlap, because the bus serves another die while one is bus
 Staging
 -------
 
-The staging memory holds 16 sectors. One slot per channel is kept for that channel's reads.
-Program data use only the other 12, which they share with read sectors. Program data can always
-get 3 of them, and all 12 while no read is granted to a channel, in staging or waiting for a slot.
-Otherwise 9 are held for reads, until a channel has waited 255 cycles for a program sector that is
-still to come on ``host_wr``. A slot is freed when the channel has taken a program sector, or when the host has
-taken a read sector.
+The staging memory holds 16 sectors. One slot per channel is kept for that channel's reads. Program
+data use only the other 12, which they share with read sectors. Program data can always get 3 of
+them, and all 12 while no read is granted to a channel, in staging or waiting for a slot. Otherwise
+9 are held for reads, until a channel has waited 255 cycles for a program sector that is still to
+come on ``host_wr``. A slot is freed when the channel has taken a program sector, or when the host
+has taken a read sector.
 
 Resets
 ------
@@ -409,13 +411,13 @@ domain is in reset, and until that edge, every valid and ready output is 0 and e
 running, and no core register changes.
 
 No port accepts a transfer while the logic behind it is in reset. A register access that is open
-when the core domain is reset completes after the core reset ends, and then reads reset values.
-The acknowledge crosses back through a two-flop synchronizer, so an access whose ``csr_ack`` rises
+when the core domain is reset completes after the core reset ends, and then reads reset values. The
+acknowledge crosses back through a two-flop synchronizer, so an access whose ``csr_ack`` rises
 within three ``reg_clk`` cycles after ``core_rst_n`` falls may return the value read before the
-reset, and a write that is open at a core reset may be undone by it. Outside that window
-``csr_ack`` never rises while ``core_rst_n`` is low. An access that is open when the register side is reset is dropped, and the
-next access after both sides are out of reset completes normally. A dropped write may or may not
-have taken effect.
+reset, and a write that is open at a core reset may be undone by it. Outside that window ``csr_ack``
+never rises while ``core_rst_n`` is low. An access that is open when the register side is reset is
+dropped, and the next access after both sides are out of reset completes normally. A dropped write
+may or may not have taken effect.
 
 The NAND PHY and the NAND dies are reset together with the core domain. So no receive word arrives
 after a core reset for a transmit word sent before it, and a program that was suspended at a core
