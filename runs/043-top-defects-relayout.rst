@@ -140,9 +140,30 @@ in run 040 on the RTL before the mends. After the clock tree it read -0.624 ns (
 and after the global routes, with the crowded-pin spreading of run 041 (525 cells in bins over
 0.20 pins/um2, highest bin 0.282, then 0.242), -0.911 ns (TNS -75.6 ns; -1.846 ns before repair)
 with 0 overflow and 10.58 m of wire. Run 041 read -0.953 ns at the same point. Hold at the global
-routes was -0.244 / -0.273 ns, which the route stage's repair is to take up. The top's detailed
-route of this run had not finished when the work was landed, so it has no routed, ECO or sign-off
-figure on the mended RTL, and the ECO reroute problem of run 042 stays open.
+routes was -0.244 / -0.273 ns, which the ECO round repairs.
+
+The main detailed route converged as in run 041: 55,405 violations after its first pass, then
+21,924, 19,818, 1,011, 161, 107, 33, 2 and 0 at its 8th iteration, in about 45 minutes. After the
+second pass, 15,440 were left, most of them Metal2 shorts (7,652) and spacing (4,984), spread over
+the band with at most 440 in any 100 um square (the crowded window of run 041 holds the most). The
+antenna check then found 247 nets over the ratio. Three antenna rounds followed, each with a
+reroute that reached 0 violations (left 40, 10 and 7 nets over the ratio), and the route stage
+ended in 81 minutes with 0 violations and 7 antenna nets left to the ECO. In run 041 the same
+stage took 2 h 35 min, with each antenna round's reroute stalled in the crowded window for 34 to
+48 minutes.
+
+Extracted before the ECO (the first round's own reading): setup -0.898 ns (TNS -68.2 ns), hold
+-0.313 / -0.256 ns. Run 041 read -1.058 ns (TNS -54.0 ns) at the same point. The first ECO round
+placed 102 clock-leaf buffers, 10 buffers ahead of the partitions' clock pins, 33 after weak
+drivers of long nets and 10 at the drivers of slow nets, and estimates -0.569 ns (TNS -27.3 ns)
+with hold +0.085 / +0.047 ns. It then took 7,189 nets off (3,739 for their extended points) to
+route them again. That reroute was still running when the work was landed, so the top has no ECO
+result, final database or sign-off on the mended RTL, and the ECO reroute problem of run 042
+(wires dropped by the incremental global route) is not yet solved.
+
+Stage runs after the route were started by hand with the flow's own scripts (parasitics.tcl,
+eco.tcl), because main's RTL had changed since this run's synthesis by the unused port (954f4ef)
+and make would have started the top again from synthesis.
 
 Not run
 -------

@@ -435,10 +435,10 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - as above
    * - `043 <043-top-defects-relayout.rst>`__
      - fseq_top
-     - the mended RTL (e61b0dc) from synthesis to the global routes, with crowded pins spread (525 cells; highest bin 0.282, then 0.242 pins/um2)
-     - -0.911 / -75.6 (global routes, repaired; -1.846 before); placed -0.302 / -16.8, tree -0.624 / -43.4
-     - -0.244 / -0.273 (global routes)
+     - the mended RTL (e61b0dc) from synthesis through the route stage (81 min), with crowded pins spread (525 cells; highest bin 0.282, then 0.242 pins/um2); the first ECO round's reroute of 7,189 nets unfinished at landing
+     - -0.898 / -68.2 (routed, extracted; ECO estimate -0.569 / -27.3); global routes -0.911 / -75.6; placed -0.302 / -16.8, tree -0.624 / -43.4
+     - -0.313 / -0.256 (routed; ECO estimate +0.085 / +0.047)
      - 0 (10.58 m)
-     - not routed
+     - 0 router violations, 7 antenna nets left to the ECO
      - 40,611 in synthesis, 11,721 flops
      - 1,595,001 in synthesis

@@ -16,8 +16,9 @@ flags, the slot check on the handshake, intake and staging that programs waiting
 longer stop, the status of a read of an absent die, and register reads across a core reset. Both
 levels were laid out again on it in run 043. The partition's sign-off fails on setup alone
 (-0.0625 ns on 16 endpoints behind `stg_out_ready`). The top, 3,196.80 x 2,900.64 um with the four
-partitions in a row below its band, has not been routed on the mended RTL; its routed figures in
-the table below come from runs 038 to 042, on the RTL before the mends, and are marked so.
+partitions in a row below its band, was routed with 0 violations on the mended RTL, but its first
+ECO round had not finished, so it has no final database or sign-off; figures of runs 038 to 042
+in the table below are on the RTL before the mends, and are marked so.
 
 ## Targets and results
 
@@ -30,9 +31,9 @@ and a stalled ECO round). Runs 006 and 009 are the bench sweep and the floorplan
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition -0.0625 ns (sign-off; flow -0.061 ns); top on the mended RTL not routed; before the mends: the queue top -1.058 ns detail-routed before its ECO (TNS -54.0 ns), the matrix top -1.313 ns after two ECO rounds (sign-off) | 043, 041, 040 |
+| setup slack, slow corner, extracted | >= 0 at 8.695 ns | partition -0.0625 ns (sign-off; flow -0.061 ns); top -0.898 ns (TNS -68.2 ns) routed, before its ECO, which estimates -0.569 ns and whose reroute had not finished; before the mends: the queue top -1.058 ns at the same point, the matrix top -1.313 ns after two ECO rounds (sign-off) | 043, 041, 040 |
 | placed setup slack, both levels | >= -0.43 ns | partition -0.009 ns; top -0.302 ns (TNS -16.8 ns) | 043 |
-| hold slack, slow and fast corners | >= 0 | partition +0.211 / +0.058 ns (sign-off); top on the mended RTL not routed | 043 |
+| hold slack, slow and fast corners | >= 0 | partition +0.211 / +0.058 ns (sign-off); top -0.313 / -0.256 ns routed before its ECO, +0.085 / +0.047 ns in the ECO's estimate | 043 |
 | slew, capacitance, fanout | kit limits | partition 0 over (sign-off); top before the mends: `test_mode` at 3.035 ns of slew against 2.507 on 3 diode pins, one flop output at 300.7 fF against 300 fF | 043, 040 |
 | cells, partition | planned 16,000, size limit 48,000 | 17,340 in synthesis, `QUEUE_DEPTH` 3 | 043 |
 | cells, top | planned 16,000, size limit 48,000 | 40,611 in synthesis, 11,721 flops (38,064 before the mends) | 043 |
@@ -40,8 +41,8 @@ and a stalled ECO round). Runs 006 and 009 are the bench sweep and the floorplan
 | partition utilization at floorplan | 56% | 56.04% (65% final) | 037, 043 |
 | partition outline | 1.6:1, taller than wide | 770.40 x 1,233.12 um (1.601) | 037 |
 | channels between partitions | <= 25 um | 24.96 um | 038 |
-| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top on the mended RTL not routed; before the mends the queue top's route stage ended at 0, and its ECO reroute stalled at about 9,500 | 043, 041, 042 |
-| top global route overflow | 0 | see the run table for the mended RTL; 0 before the mends (10.27 m of wire, every trunk at the plain width) | 043, 041 |
+| detailed-route DRC | 0 | partition 0, sign-off drc and lvs pass; top route stage 0 violations with 7 antenna nets left to the ECO (81 min); before the mends the queue top's ECO reroute stalled at about 9,500 | 043, 042 |
+| top global route overflow | 0 | 0 (10.58 m of wire, every trunk at the plain width) | 043 |
 | sector cycles at the PHY, worst channel | <= 267 | 267 (bench run; the workload at seeds 1 to 64 on a scratch build of e61b0dc's RTL) | 043 |
 | host read to its PHY command | <= 10 cycles | 9 | 043 |
 | static IR drop | 1.2% partition, 0.8% top, 2% in all | partition 0.087% / 0.084% (VDD / VSS, sign-off); top 0.22% / 0.68% before the mends | 043, 038 |
@@ -73,13 +74,14 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   RTL change earlier. A lower long-net threshold, another repair move order, a third ECO round
   (RSZ-0074) and moving gates up the tree (worse, -0.493 ns) did not close it; a balanced rebuild
   of that tree is next.
-- The top on the mended RTL: route, ECO rounds, final database, GDS, sign-off and flat timing.
-  Before the mends, the queue top's first ECO round did not converge (run 042): its incremental
-  global route dropped the wires of 810 nets that the round had not changed, 766 of them in the
-  crowded window above the first staging bank, so about 900 of the window's nets were routed
-  again at once. Keeping those wires is the next step for the ECO. The crossbar select change of
-  run 042 (`runs/042-xbar-select-groups.patch`) and the synthesis variance of the scheduler's
-  readiness loop stay open.
+- The top on the mended RTL: its route stage ended clean (run 043), but the first ECO round's
+  reroute of 7,189 nets had not finished at landing, so there is no final database, GDS, sign-off or
+  flat timing. Before the mends, the queue top's first ECO round did not converge (run 042): its
+  incremental global route dropped the wires of 810 nets that the round had not changed, 766 of them
+  in the crowded window above the first staging bank, so about 900 of the window's nets were routed
+  again at once. Keeping those wires is the next step for the ECO. The crossbar select change of run
+  042 (`runs/042-xbar-select-groups.patch`) and the synthesis variance of the scheduler's readiness
+  loop stay open.
 - The crossing check of the mended register bridge runs only in the top's full sign-off, so its
   new synchronizer for the core's ready flag has not been checked by it.
 - Weak points of the mends, found by reasoning and not by a failing test: the crossbar's
