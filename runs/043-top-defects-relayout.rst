@@ -157,7 +157,11 @@ Extracted before the ECO (the first round's own reading): setup -0.898 ns (TNS -
 placed 102 clock-leaf buffers, 10 buffers ahead of the partitions' clock pins, 33 after weak
 drivers of long nets and 10 at the drivers of slow nets, and estimates -0.569 ns (TNS -27.3 ns)
 with hold +0.085 / +0.047 ns. It then took 7,189 nets off (3,739 for their extended points) to
-route them again. That reroute was still running when the work was landed, so the top has no ECO
+route them again, and the incremental global route rerouted 2,374. The detailed reroute read
+31,911 violations after its first pass, then 6,487 and 5,358 (run 042: 31,300, 12,622 and
+12,566). Of the 5,358, 1,625 lay in the 100 um square at x 2,000 and y 2,000 um and 691 in the one
+at x 2,400 um, over the first staging bank, so the crowded window is again where the reroute is
+slow. That reroute was still running when the work was landed, so the top has no ECO
 result, final database or sign-off on the mended RTL, and the ECO reroute problem of run 042
 (wires dropped by the incremental global route) is not yet solved.
 

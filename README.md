@@ -75,7 +75,8 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   (RSZ-0074) and moving gates up the tree (worse, -0.493 ns) did not close it; a balanced rebuild
   of that tree is next.
 - The top on the mended RTL: its route stage ended clean (run 043), but the first ECO round's
-  reroute of 7,189 nets had not finished at landing, so there is no final database, GDS, sign-off or
+  reroute of 7,189 nets had not finished at landing (31,911, 6,487 and 5,358 violations after its
+  first three passes, most of them again over the first staging bank), so there is no final database, GDS, sign-off or
   flat timing. Before the mends, the queue top's first ECO round did not converge (run 042): its
   incremental global route dropped the wires of 810 nets that the round had not changed, 766 of them
   in the crowded window above the first staging bank, so about 900 of the window's nets were routed
