@@ -78,7 +78,7 @@ module fseq_host_if
   output logic status_event
 );
 
-  // Programs waiting for their data: one per slot, and one rejected program
+  // Programs taken and waiting for their data, rejected ones included
   localparam int PROGRAM_ORDER = SLOTS + 1;
   localparam int PROGRAM_COUNT_BITS = $clog2(PROGRAM_ORDER + 1);
 
@@ -86,8 +86,10 @@ module fseq_host_if
   // Command intake
   // Two command places: a command taken at an edge is written to the descriptor queue and the
   // scheduler in the next cycle, or waits there while a grant's read has the SRAM. Ready is
-  // registered and drops only when both places are taken. A grant read causes that for one cycle,
-  // and so do two rejections awaiting status or a full program order queue.
+  // registered and drops when both places are taken, which a grant read causes for one cycle and
+  // two rejections awaiting status for longer. It also drops at the handshake that makes 65
+  // programs wait for their data, so that a program taken always finds room in the program order
+  // queue and a rejected one is answered at once.
   // The slot and the sector range are judged on the handshake, and the verdict travels with the
   // command. A slot whose status moves on the same edge as the handshake still counts as busy.
   descriptor_t incoming;
@@ -103,6 +105,10 @@ module fseq_host_if
   logic [1:0] command_count_next;
   logic [SLOTS-1:0] busy_q;
   logic [SLOTS-1:0] busy_clear;
+  logic [PROGRAM_COUNT_BITS-1:0] waiting_q;
+  logic [PROGRAM_COUNT_BITS-1:0] waiting_next;
+  logic waiting_added;
+  logic waiting_ended;
 
   assign incoming = descriptor_t'(host_cmd_data);
   assign incoming_end = {1'b0, incoming.first} + {1'b0, incoming.count};
@@ -111,6 +117,10 @@ module fseq_host_if
 
   assign command_push = host_cmd_valid & host_cmd_ready;
   assign command_count_next = command_count + 2'(command_push) - 2'(command_pop);
+
+  // Programs waiting, from the handshake to that of their last data word
+  assign waiting_added = command_push & (incoming.opcode == OP_PROGRAM);
+  assign waiting_next = waiting_q + PROGRAM_COUNT_BITS'(waiting_added) - PROGRAM_COUNT_BITS'(waiting_ended);
   assign {command_reject, command} = command_entry;
 
   fseq_top_fifo #(
@@ -132,28 +142,27 @@ module fseq_host_if
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_cmd_ready <= 1'b0;
+      waiting_q <= '0;
     end else begin
-      host_cmd_ready <= (command_count_next < 2'd2);
+      host_cmd_ready <= (command_count_next < 2'd2) & (waiting_next < PROGRAM_COUNT_BITS'(PROGRAM_ORDER));
+      waiting_q <= waiting_next;
     end
   end
 
   descriptor_t descriptor;
   logic [3:0] sector_end;
   logic is_program;
-  logic program_room;
   logic reject_room;
   logic accept;
-  logic [PROGRAM_COUNT_BITS-1:0] program_count;
   logic [1:0] reject_count;
 
   assign descriptor = descriptor_t'(command);
   assign sector_end = descriptor.first + descriptor.count;
   assign is_program = (descriptor.opcode == OP_PROGRAM);
-  assign program_room = ~is_program | (program_count < PROGRAM_COUNT_BITS'(PROGRAM_ORDER));
   assign reject_room = (reject_count < 2'd2);
 
   // A grant's read has the descriptor SRAM first; the command then waits in the FIFO
-  assign command_pop = command_valid & program_room & (command_reject ? reject_room : write_ready);
+  assign command_pop = command_valid & (command_reject ? reject_room : write_ready);
   assign accept = command_pop & ~command_reject;
 
   assign write_valid = accept;
@@ -238,9 +247,9 @@ module fseq_host_if
   logic data_pop;
   logic [1:0] data_count_next;
 
-  // A program at the head of the command FIFO is written into the tail entry while there is room,
-  // whether or not it is taken in this cycle, which keeps the grant's hold on the descriptor SRAM
-  // out of the entries' clock gate enables.
+  // A program at the head of the command FIFO is written into the tail entry whether or not it is
+  // taken in this cycle, which keeps the grant's hold on the descriptor SRAM out of the entries'
+  // clock gate enables.
   fseq_top_fifo #(
     .WIDTH(7),
     .DEPTH(PROGRAM_ORDER),
@@ -251,12 +260,12 @@ module fseq_host_if
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(command_pop & is_program),
-    .capture(command_valid & is_program & program_room),
+    .capture(command_valid & is_program),
     .push_data({command_reject, command_reject ? {2'd0, descriptor.count} : descriptor.slot}),
     .pop(program_pop),
     .head_valid(program_valid),
     .head_data(program_head),
-    .count(program_count)
+    .count()
   );
 
   assign data_push = host_wr_valid & host_wr_ready;
@@ -289,6 +298,10 @@ module fseq_host_if
   assign host_write_sector = route_sector_q;
   assign host_write_first = route_first_q;
   assign data_pop = route_active_q & data_valid & (route_drop_q | host_write_ready);
+
+  // The word taken now is the routed program's last when the words routed and buffered reach it
+  assign waiting_ended = data_push & route_active_q & (route_remaining_q == 4'd0)
+                         & ({1'b0, route_word_q} + 8'(data_count) == 8'd127);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
