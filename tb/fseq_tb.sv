@@ -309,6 +309,13 @@ module fseq_tb;
   // Longest wait from a rejected command's handshake to its status, 0 for no limit
   longint reject_latency_limit = 0;
 
+  // Handshake and latency of the last rejected status of each slot
+  longint reject_taken_last [64];
+  longint reject_latency_last [64];
+
+  // Most programs that may wait for their data, 0 for no limit
+  int program_wait_limit = 0;
+
   // Decoder returns per location, and those the host has taken
   int decoder_returned [location_t];
   int decoder_consumed [location_t];
@@ -505,6 +512,8 @@ module fseq_tb;
         longint taken;
         expected = reject_queue[slot].pop_front();
         taken = reject_cycle[slot].pop_front();
+        reject_taken_last[slot] = taken;
+        reject_latency_last[slot] = cycle - taken;
         if (opcode != expected)
           fail($sformatf("rejected status %016h carries opcode %0d, the command had %0d", w, opcode, expected));
         if (reject_latency_limit > 0 && cycle - taken > reject_latency_limit)
@@ -802,6 +811,64 @@ module fseq_tb;
       end
       host_rd_ready <= chance(rd_ready_percent);
       host_sts_ready <= chance(sts_ready_percent);
+    end
+  end
+
+  // Programs waiting for their data, rejected ones included, each from its command's handshake to that
+  // of its last data word. It reads the ports alone, so every count is the one before this edge.
+  int program_words_due [$];
+  int program_wait_most = 0;
+  longint program_full_ready_cycles = 0;
+  longint program_full_ready_first = -1;
+  longint program_stall_run = 0;
+  longint program_stall_worst = 0;
+  longint reject_overdue [64];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || program_wait_limit == 0) begin
+      program_words_due.delete();
+      program_stall_run = 0;
+    end
+    else begin
+      // Intake at the limit
+      if (host_cmd_ready && program_words_due.size() >= program_wait_limit) begin
+        if (program_full_ready_cycles == 0)
+          program_full_ready_first = cycle;
+        program_full_ready_cycles++;
+      end
+      if (host_cmd_valid && host_cmd_ready && host_cmd_data[7:6] == 2'(OPC_PROGRAM)
+          && program_words_due.size() >= program_wait_limit)
+        fail($sformatf("%s taken while %0d programs waited for their data", desc_name(host_cmd_data),
+                       program_words_due.size()));
+
+      // Intake below the limit
+      if (host_cmd_valid && !host_cmd_ready && program_words_due.size() < program_wait_limit)
+        program_stall_run++;
+      else
+        program_stall_run = 0;
+      if (program_stall_run > program_stall_worst)
+        program_stall_worst = program_stall_run;
+
+      // Data words retire the oldest program first, since data of a program follow its handshake
+      if (host_wr_valid && host_wr_ready && program_words_due.size() != 0) begin
+        program_words_due[0]--;
+        if (program_words_due[0] == 0)
+          void'(program_words_due.pop_front());
+      end
+      if (host_cmd_valid && host_cmd_ready && host_cmd_data[7:6] == 2'(OPC_PROGRAM))
+        program_words_due.push_back((int'(host_cmd_data[43:40]) + 1) * 128);
+      if (program_words_due.size() > program_wait_most)
+        program_wait_most = program_words_due.size();
+
+      // Rejected statuses still owed
+      if (reject_latency_limit > 0)
+        for (int s = 0; s < slot_total; s++)
+          if (reject_cycle[s].size() != 0 && cycle - reject_cycle[s][0] > reject_latency_limit
+              && reject_overdue[s] != reject_cycle[s][0]) begin
+            reject_overdue[s] = reject_cycle[s][0];
+            fail($sformatf("no rejected status for slot %0d within %0d cycles of its handshake at cycle %0d", s,
+                           reject_latency_limit, reject_cycle[s][0]));
+          end
     end
   end
 
@@ -3576,6 +3643,116 @@ module fseq_tb;
     wait_quiet(10000, "reads of the rows programmed beside rejected programs");
   endtask
 
+  // Every slot holds a one-sector program without data, and programs for busy slots 5, 6 and 7 follow
+  // right behind. Intake must stop while 65 programs wait for their data, rejected ones included, and
+  // each program for a busy slot must get its rejected status at once after its handshake. Once the
+  // data flow, every accepted program completes and the rejected ones reach no die.
+  task automatic test_full_order_queue();
+    int busy_slots [3] = '{5, 6, 7};
+    int busy_dies [3] = '{2, 7, 13};
+    bit [19:0] busy_rows [3];
+    bit [63:0] busy [3];
+    int dies [64];
+    bit [19:0] rows [64];
+    int firsts [64];
+    int checked [4] = '{4, 5, 6, 7};
+    int from [16];
+    int programs;
+    int slot;
+    longint first_taken;
+    longint start;
+    int unsigned words_from;
+    int unsigned rejects_from;
+    int unsigned statuses_from;
+    watchdog_cycles = 40000;
+    t_program = 200;
+    reject_latency_limit = 64;
+    program_wait_limit = 65;
+    program_wait_most = 0;
+    program_full_ready_cycles = 0;
+    program_full_ready_first = -1;
+    program_stall_worst = 0;
+    for (int g = 0; g < die_total; g++)
+      from[g] = die_log[g].size();
+
+    // Programs on slots 0 to 63 without data, then the three for busy slots
+    wr_gap_percent = 100;
+    words_from = words_written;
+    rejects_from = rejects_seen;
+    statuses_from = statuses_seen;
+    for (int i = 0; i < slot_total; i++) begin
+      dies[i] = (i * 5) % 16;
+      rows[i] = next_fresh_row(dies[i]);
+      firsts[i] = (i * 7) % 16;
+      program_in_slot(i, dies[i], rows[i], firsts[i], 0, i % 4);
+    end
+    for (int b = 0; b < 3; b++) begin
+      busy_rows[b] = next_fresh_row(busy_dies[b]);
+      busy[b] = descriptor(busy_slots[b], OPC_PROGRAM, 3, 0, busy_dies[b], busy_rows[b], b, 0,
+                           row_seed(busy_dies[b], busy_rows[b]));
+      submit_rejected_program(busy[b]);
+    end
+
+    // The 65th program must still be taken. The data start 463 cycles after the first handshake.
+    start = cycle;
+    while (cmd_queue.size() > 2 && cycle - start < 400)
+      @(posedge core_clk);
+    if (cmd_queue.size() > 2)
+      fail($sformatf("%0d commands still waiting at host_cmd after %0d cycles, fewer than 65 programs waited for data",
+                     cmd_queue.size() - 2, cycle - start));
+    first_taken = slot_accept_cycle[0];
+    while (cycle < first_taken + 463)
+      @(posedge core_clk);
+    if (words_written != words_from || statuses_seen - statuses_from != rejects_seen - rejects_from)
+      fail("bench: a program moved while all program data were held back");
+    $display("full order queue: %0d commands taken without data, %0d rejected statuses, %0d programs waiting",
+             67 - cmd_queue.size(), rejects_seen - rejects_from, program_words_due.size());
+
+    // Data in command order
+    wr_gap_percent = 0;
+    wait_quiet(20000, "67 programs after their data");
+    for (int b = 0; b < 3; b++)
+      $display("full order queue: busy slot %0d taken at +%0d, rejected status %0d cycles later", busy_slots[b],
+               reject_taken_last[busy_slots[b]] - first_taken, reject_latency_last[busy_slots[b]]);
+    $display("full order queue: at most %0d programs waiting, host_cmd_ready high in %0d cycles at 65 or more",
+             program_wait_most, program_full_ready_cycles);
+    $display("full order queue: longest intake stall below 65 programs %0d cycles", program_stall_worst);
+    if (program_full_ready_cycles != 0)
+      fail($sformatf("host_cmd_ready high in %0d cycles while 65 programs waited for data, the first at cycle %0d",
+                     program_full_ready_cycles, program_full_ready_first));
+
+    // One-sector programs are granted one at a time as their data arrive, so only a few grant reads
+    // can hold a command back while fewer than 65 programs wait
+    if (program_stall_worst > 16)
+      fail($sformatf("a command waited %0d cycles at host_cmd while fewer than 65 programs waited for data",
+                     program_stall_worst));
+    if (rejects_seen - rejects_from != 3)
+      fail($sformatf("%0d rejected statuses for the 3 programs on busy slots", rejects_seen - rejects_from));
+    if (words_written - words_from != 67 * 128)
+      fail($sformatf("host_wr took %0d words, the 67 programs have %0d", words_written - words_from, 67 * 128));
+
+    // Every accepted program in its own row, and no other. The NAND model checks each sector's data
+    // and parity as it is programmed.
+    programs = 0;
+    for (int g = 0; g < die_total; g++)
+      programs += count_log(g, from[g], LOG_PROGRAM);
+    if (programs != slot_total)
+      fail($sformatf("%0d programs reached the dies, expected the %0d accepted ones", programs, slot_total));
+    for (int i = 0; i < slot_total; i++)
+      if (log_cycle(dies[i], from[dies[i]], LOG_PROGRAM, rows[i]) < 0)
+        fail($sformatf("the program on slot %0d never reached row %05h of die %0d", i, rows[i], dies[i]));
+    for (int b = 0; b < 3; b++)
+      if (log_cycle(busy_dies[b], from[busy_dies[b]], LOG_PROGRAM, busy_rows[b]) >= 0)
+        fail($sformatf("the rejected %s reached its die", desc_name(busy[b])));
+
+    // Read back the busy slots' own rows and slot 4's, one on each channel
+    foreach (checked[i])
+      op_read(dies[checked[i]], rows[checked[i]], firsts[checked[i]], 0, 0, 1'b0, slot);
+    wait_quiet(10000, "reads of rows programmed behind a full order queue");
+    program_wait_limit = 0;
+    reject_latency_limit = 0;
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3598,6 +3775,7 @@ module fseq_tb;
       "program_backlog": test_program_backlog();
       "ceiling_fields": test_ceiling_fields();
       "rejected_data": test_rejected_data();
+      "full_order_queue": test_full_order_queue();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3638,6 +3816,7 @@ module fseq_tb;
     end
     suspend_enabled = 1'b1;
     reject_latency_limit = 0;
+    program_wait_limit = 0;
     traffic_outstanding_limit = 10;
     order_count = 12;
     expect_image.delete();
@@ -3663,6 +3842,9 @@ module fseq_tb;
       slot_generation[s] = 0;
       slot_makes_readable[s] = 1'b0;
       slot_readable_die[s] = 0;
+      reject_taken_last[s] = 0;
+      reject_latency_last[s] = 0;
+      reject_overdue[s] = -1;
       for (int k = 0; k < sector_total; k++) begin
         slot_content[s][k] = '0;
         slot_errors[s][k] = 0;
