@@ -207,9 +207,9 @@ Top-level defects
 -----------------
 
 The rows below are faults of the top level found against the interface specification after both
-levels had been laid out. Each bench case fails on the RTL before its fix. The five cases share
+levels had been laid out. Each bench case fails on the RTL before its fix. The six cases share
 one run with the later ``program_backlog``, ``ceiling_fields`` and ``rejected_data`` cases, as
-``test=reads_order,busy_slot,program_intake,absent_read,reset_csr,program_backlog,ceiling_fields,rejected_data``.
+``test=reads_order,busy_slot,program_intake,absent_read,reset_csr,program_backlog,ceiling_fields,rejected_data,full_order_queue``.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +256,14 @@ one run with the later ``program_backlog``, ``ceiling_fields`` and ``rejected_da
      - The read word has no core reset, the core takes no request after a reset until it has seen
        the request low, and the register side raises a request only while the core is in service.
      - ``test=reset_csr`` (the reset swept over the access, held 2 and 46 cycles)
+   * - D6
+     - With a program waiting for its data in every slot, programs for busy slots 5, 6 and 7 were
+       all taken. Slot 7's waited for room in the full program order queue, and its rejected status
+       left 532 cycles after its handshake, once a whole program's data had arrived. A 66th program
+       could wait in the routing registers.
+     - high
+     - A count of the programs waiting, from the handshake to that of their last data word, drops
+       ``host_cmd_ready`` at the handshake that makes it 65. A program taken always finds room in
+       the order queue, whose room check at the command FIFO's head is gone.
+     - ``test=full_order_queue`` (a port monitor counts the waiting programs and bounds each
+       rejected status to 64 cycles)

@@ -123,9 +123,10 @@ them, so the data stream stays in command order.
 
 ``host_cmd_ready`` is held low for one cycle whenever a grant reads the descriptor memory in the
 cycle that the command would be written. A burst of grants therefore delays intake, never a grant.
-Programs waiting for their data do not hold intake back. ``host_cmd_ready`` is also low while two
-rejection statuses wait for ``host_sts`` and another rejected command waits behind them, and while
-65 programs, rejected ones included, wait for their data.
+``host_cmd_ready`` is also low while two rejection statuses wait for ``host_sts`` and another
+rejected command waits behind them, and while 65 programs, rejected ones included, wait for their
+data. A program waits from its handshake until the last word of its data is taken on ``host_wr``.
+Fewer waiting programs do not hold intake back.
 
 Program data
 ~~~~~~~~~~~~
@@ -136,9 +137,10 @@ sector is 128 words of 64 bits. Word ``j`` holds bytes ``8j`` to ``8j + 7`` of t
 ``8j`` in bits 7:0. At the PHY the same sector is 256 words of 32 bits, the low half of a 64-bit
 word first.
 
-``host_wr_ready`` is low while no staging slot is free for write data. A program is not granted to
-its die until its first sector is in staging, so a program whose data have not arrived never
-holds a die queue entry.
+Once no staging slot is free for write data, the block takes at most two more words, and
+``host_wr_ready`` then stays low until a slot is free. The data of a rejected program need no slot.
+A program is not granted to its die until its first sector is in staging, so a program whose data
+have not arrived never holds a die queue entry.
 
 Read data
 ~~~~~~~~~
