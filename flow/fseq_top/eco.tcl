@@ -9,6 +9,7 @@ if {![info exists eco_from]} {
 source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/common/routing.tcl
+source flow/common/repairs.tcl
 source flow/common/clock.tcl
 source flow/fseq_top/views.tcl
 source flow/fseq_top/pin_grid.tcl
@@ -352,7 +353,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [dict size $touched] nets to route again, $extended of them for their extended points"
-global_route -end_incremental -verbose
+end_incremental_keeping_wires $touched
 
 # Detailed routing with the chip's reserved tracks, as in route.tcl
 add_reserved_obstructions

@@ -95,7 +95,7 @@ $(fseq_top_BUILD)/route.spef: $(fseq_top_BUILD)/route_parasitics.stamp
 	  flow/fseq_top/parasitics.tcl
 $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef): $(fseq_top_BUILD)/route.spef ;
 $(eval $(call openroad_stage,fseq_top,eco,flow/fseq_top/eco.tcl,$(fseq_top_BUILD)/route.odb \
-  $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef) flow/common/routing.tcl flow/common/clock.tcl \
+  $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/route_%.spef) flow/common/routing.tcl flow/common/repairs.tcl flow/common/clock.tcl \
   flow/fseq_top/pin_grid.tcl flow/fseq_top/partition_clock.tcl flow/fseq_top/clock_leaves.tcl flow/common/reset_tree.tcl))
 $(eval $(call content_stamp,$(fseq_top_BUILD)/eco_parasitics.stamp,$(fseq_top_BUILD)/eco.odb \
   flow/fseq_top/parasitics.tcl flow/common/extract.tcl $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
@@ -104,7 +104,7 @@ $(fseq_top_BUILD)/eco.spef: $(fseq_top_BUILD)/eco_parasitics.stamp
 	  flow/fseq_top/parasitics.tcl
 $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef): $(fseq_top_BUILD)/eco.spef ;
 $(eval $(call openroad_stage,fseq_top,eco2,flow/fseq_top/eco2.tcl,$(fseq_top_BUILD)/eco.odb \
-  $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef) flow/fseq_top/eco.tcl flow/common/routing.tcl flow/common/clock.tcl \
+  $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef) flow/fseq_top/eco.tcl flow/common/routing.tcl flow/common/repairs.tcl flow/common/clock.tcl \
   flow/fseq_top/pin_grid.tcl flow/fseq_top/partition_clock.tcl flow/fseq_top/clock_leaves.tcl flow/common/reset_tree.tcl))
 $(eval $(call content_stamp,$(fseq_top_BUILD)/eco2_def.stamp,$(fseq_top_BUILD)/eco2.odb flow/fseq_top/handoff.tcl \
   $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
