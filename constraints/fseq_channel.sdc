@@ -50,7 +50,8 @@ if {![info exists ::partition_view]} {
 set phy_inputs [get_ports {phy_tx_ready phy_rx_valid phy_rx_data[*] phy_rb_n[*]}]
 set phy_outputs [get_ports {phy_tx_valid phy_tx_kind[*] phy_tx_data[*] phy_ce_n[*]}]
 set north_inputs [get_ports {rst_n test_mode cfg_* cmd_* done_ready stg_req_ready
-  stg_in_valid stg_in_data[*] stg_in_last stg_out_ready}]
+  stg_in_valid stg_in_data[*] stg_in_last}]
+set ready_input [get_ports stg_out_ready]
 set north_outputs [get_ports {evt_* done_valid done_slot[*] done_fail done_nonzero[*]
   stg_req_valid stg_req_slot[*] stg_req_sector[*] stg_in_ready stg_out_valid stg_out_data[*]
   stg_out_slot[*] stg_out_sector[*] stg_out_rem stg_out_nonzero stg_out_last}]
@@ -82,6 +83,15 @@ set_output_delay {*}$outside -min [expr {-$trunk_early}] $phy_outputs
 set north_budget 6.2
 set_input_delay {*}$outside -max $north_budget $north_inputs
 set_input_delay {*}$outside -min [expr {-$trunk_late}] $north_inputs
+
+# The output stream's ready is the one north input that we do not register at the pin, since it
+# selects the next word of the 67-bit output register. The top drives it straight from the
+# crossbar's ready register with no logic, and the pin sees it 1.0 to 1.6 ns after that register's
+# clock at the top's placement (run 044, 4.9 ns of slack on all four channels). It gets 1.0 ns
+# more of the cycle than the north budget leaves us.
+set ready_budget [expr {$north_budget - 1.0}]
+set_input_delay {*}$outside -max $ready_budget $ready_input
+set_input_delay {*}$outside -min [expr {-$trunk_late}] $ready_input
 set_output_delay {*}$outside -max $north_budget $north_outputs
 set_output_delay {*}$outside -min [expr {-$trunk_early}] $north_outputs
 

@@ -161,6 +161,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # 50 um of wire between them. The partition takes the top's 4.3 ns, plus 0.1 ns for that buffer and
 # wire, plus its 0.25 ns clock trunk window: 4.65 ns in and out. Its north pins are registered at
 # both levels. Of the 8.695 ns cycle the top keeps 6.2 ns for its own register, the wire across the
-# band and the trunk window, and the partition gets 2.5 ns from pin to register. In shift the
+# band and the trunk window, and the partition gets 2.5 ns from pin to register. The output
+# stream's ready, which the partition does not register at its pin, gets 3.5 ns there and the top
+# 5.2 ns, since the top drives it from a register with no logic. In shift the
 # partition's scan pins get 16 ns of the 40 ns cycle, as the top's do. Hold on every partition pin
 # is budgeted at the trunk window alone (-0.25 ns).
