@@ -1,5 +1,19 @@
 # Procedures of the timing ECO on a routed database
 
+# Path reports print instance names with their brackets plain or escaped, and the database keeps
+# a flop's bus brackets escaped (reg_retime_q\[0\]$_DFF_PN0_), so each form is tried
+proc find_reported_inst {name} {
+  set block [ord::get_db_block]
+  set plain [string map {\\ ""} $name]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $plain] $plain] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 # The incremental global route takes the wire of every net that the repairs marked, even of one
 # whose change they undid, and the detailed router must then route it again (810 unchanged nets
 # on the top's run 042, most of them in its crowded window). The wires of the nets that keep

@@ -51,7 +51,7 @@ $(fseq_channel_BUILD)/route.spef: $(fseq_channel_BUILD)/route_parasitics.stamp
 	  flow/fseq_channel/parasitics.tcl
 $(fseq_channel_CORNERS:%=$(fseq_channel_BUILD)/route_%.spef): $(fseq_channel_BUILD)/route.spef ;
 $(eval $(call openroad_stage,fseq_channel,eco,flow/fseq_channel/eco.tcl,$(fseq_channel_BUILD)/route.odb \
-  $(fseq_channel_CORNERS:%=$(fseq_channel_BUILD)/route_%.spef) flow/common/routing.tcl flow/common/clock.tcl flow/common/reset_tree.tcl flow/fseq_channel/test_reset.tcl))
+  $(fseq_channel_CORNERS:%=$(fseq_channel_BUILD)/route_%.spef) flow/common/routing.tcl flow/common/repairs.tcl flow/common/clock.tcl flow/common/reset_tree.tcl flow/fseq_channel/test_reset.tcl))
 $(eval $(call content_stamp,$(fseq_channel_BUILD)/eco_parasitics.stamp,$(fseq_channel_BUILD)/eco.odb \
   flow/fseq_channel/parasitics.tcl flow/common/extract.tcl $(FLOW_COMMON) $(fseq_channel_SETTINGS) $(fseq_channel_KIT)))
 $(fseq_channel_BUILD)/eco.spef: $(fseq_channel_BUILD)/eco_parasitics.stamp
@@ -59,7 +59,7 @@ $(fseq_channel_BUILD)/eco.spef: $(fseq_channel_BUILD)/eco_parasitics.stamp
 	  flow/fseq_channel/parasitics.tcl
 $(fseq_channel_CORNERS:%=$(fseq_channel_BUILD)/eco_%.spef): $(fseq_channel_BUILD)/eco.spef ;
 $(eval $(call openroad_stage,fseq_channel,eco2,flow/fseq_channel/eco2.tcl,$(fseq_channel_BUILD)/eco.odb \
-  $(fseq_channel_CORNERS:%=$(fseq_channel_BUILD)/eco_%.spef) flow/fseq_channel/eco.tcl flow/common/routing.tcl flow/common/clock.tcl flow/common/reset_tree.tcl flow/fseq_channel/test_reset.tcl))
+  $(fseq_channel_CORNERS:%=$(fseq_channel_BUILD)/eco_%.spef) flow/fseq_channel/eco.tcl flow/common/routing.tcl flow/common/repairs.tcl flow/common/clock.tcl flow/common/reset_tree.tcl flow/fseq_channel/test_reset.tcl))
 $(eval $(call openroad_stage,fseq_channel,final,flow/fseq_channel/final.tcl,$(fseq_channel_BUILD)/eco2.odb \
   flow/common/extract.tcl))
 $(fseq_channel_BUILD)/final.def $(fseq_channel_BUILD)/final.v $(fseq_channel_CORNERS:%=$(fseq_channel_BUILD)/final_%.spef): \

@@ -7,6 +7,7 @@ if {![info exists eco_from]} {
 source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/common/routing.tcl
+source flow/common/repairs.tcl
 source flow/common/clock.tcl
 source flow/common/reset_tree.tcl
 source flow/fseq_channel/test_reset.tcl
@@ -36,8 +37,11 @@ proc slow_nets {} {
   set nets {}
   foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)\s*$} $report] {
     set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} continue
+    if {$split < 0} continue
+    set inst [find_reported_inst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: the reported pin $name is not in the database"
+    }
     set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
     foreach pin [[$iterm getNet] getITerms] {
@@ -115,7 +119,11 @@ set long_nets {}
 foreach {-> cap slew inst pin} [regexp -all -inline -line \
     {^\s*([\d.]+)\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+ [v^] (\S+)/(\S+) \(sg13g2_\S+\)$} $paths] {
   if {$cap < $long_net_cap || $slew < $long_net_slew} continue
-  set driver [[$block findInst $inst] findITerm $pin]
+  set found [find_reported_inst $inst]
+  if {$found eq "NULL"} {
+    error "ECO: the reported driver $inst is not in the database"
+  }
+  set driver [$found findITerm $pin]
   set master [[$driver getInst] getMaster]
   if {[is_repeater $master] || [[$driver getNet] getSigType] ne "SIGNAL"} continue
   dict set long_nets [[$driver getNet] getName] $driver

@@ -43,20 +43,6 @@ proc slew_violations {} {
   return [regexp -all -line {\(VIOLATED\)\s*$} $report]
 }
 
-# Path reports print instance names with their brackets plain or escaped, and the database keeps
-# a flop's bus brackets escaped (reg_retime_q\[0\]$_DFF_PN0_), so each form is tried
-proc find_reported_inst {name} {
-  set block [ord::get_db_block]
-  set plain [string map {\\ ""} $name]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $plain] $plain] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  return NULL
-}
-
 # Signal nets with a cell pin over the slew or capacitance limit, and the cell pin that drives each
 proc slow_nets {} {
   set block [ord::get_db_block]
