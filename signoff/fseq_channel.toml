@@ -44,6 +44,11 @@ input_ns = [-0.25, 16.0]
 output_ns = [-0.25, 16.0]
 
 [[timing.port]]
+name = "stg_out_ready"
+input_ns = [-0.25, 5.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
 name = "*"
 input_ns = [-0.25, 6.2]
 output_ns = [-0.25, 6.2]
