@@ -2,18 +2,18 @@ name,figure,value
 fseq_channel,bench_cycles,46516
 fseq_channel,bench_read_latency_cycles,9
 fseq_channel,bench_sector_cycles,267
-fseq_channel,cell_area_um2,446596
+fseq_channel,cell_area_um2,445012
 fseq_channel,core_area_um2,925431
 fseq_channel,die_area_um2,949404
 fseq_channel,excepted_endpoints,0
 fseq_channel,exceptions,4
-fseq_channel,hold_slack_ns,0.020522
+fseq_channel,hold_slack_ns,0.038501
 fseq_channel,period_ns,8.695
-fseq_channel,power_mw,21.6608
-fseq_channel,setup_slack_ns,-0.06248
+fseq_channel,power_mw,21.644
+fseq_channel,setup_slack_ns,0.037726
 fseq_channel,synth_cells,17338
 fseq_channel,timed_endpoints,23162
-fseq_channel,wire_length_um,1.62993e+06
+fseq_channel,wire_length_um,1.62293e+06
 fseq_top,bench_cycles,46912
 fseq_top,bench_read_latency_cycles,9
 fseq_top,bench_sector_cycles,267
