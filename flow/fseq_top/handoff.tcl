@@ -6,14 +6,15 @@ source flow/fseq_top/views.tcl
 source flow/fseq_top/stripe_gaps.tcl
 
 set stage [expr {[info exists ::env(HANDOFF_PART)] ? $::env(HANDOFF_PART) : "read"}]
+set from [expr {[info exists ::env(HANDOFF_FROM)] ? $::env(HANDOFF_FROM) : "eco2"}]
 if {$stage eq "write"} {
-  open_top_checkpoint eco2
-  write_def $build/eco2.def
+  open_top_checkpoint $from
+  write_def $build/$from.def
   exit
 }
 
 read_top_physical_views
-read_def $build/eco2.def
+read_def $build/$from.def
 set block [ord::get_db_block]
 set insts [llength [$block getInsts]]
 set nets [llength [$block getNets]]

@@ -6,30 +6,7 @@ source flow/fseq_top/views.tcl
 open_top_checkpoint global_route
 set_thread_count $route_thread_count
 
-# The top was placed and globally routed on the partition's placement abstract. The routed
-# partition's wires reach closer to its edges, so its final abstract's obstructions (same pins,
-# checked by the abstract_match step, which writes them out) are added to the partition's master
-# before any wire is drawn; every early obstruction lies inside them in run 035.
-proc add_partition_obstructions {file} {
-  set db [ord::get_db]
-  set master [$db findMaster fseq_channel]
-  if {$master eq "NULL" || $master eq ""} { error "no fseq_channel master in the database" }
-  set scale [expr {[[$db getTech] getDbUnitsPerMicron] / 1000.0}]
-  set handle [open $file r]
-  set count 0
-  while {[gets $handle line] >= 0} {
-    if {[llength $line] != 5} { error "$file: unparsed line: $line" }
-    lassign $line name x1 y1 x2 y2
-    set layer [[$db getTech] findLayer $name]
-    if {$layer eq "NULL" || $layer eq ""} { error "$file: no layer $name" }
-    odb::dbBox_create $master $layer [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
-      [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]
-    incr count
-  }
-  close $handle
-  if {$count == 0} { error "$file holds no obstructions" }
-  puts "Partition abstract: $count obstructions of the final abstract added to fseq_channel"
-}
+# The final abstract's obstructions on the partition's master (views.tcl)
 add_partition_obstructions $build/partition_obstructions.txt
 set ::clock_tree_built 1
 read_constraints
