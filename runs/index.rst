@@ -442,3 +442,39 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - 0 router violations, 7 antenna nets left to the ECO
      - 40,611 in synthesis, 11,721 flops
      - 1,595,001 in synthesis
+   * - `044 <044-intake-budget-eco-wires.rst>`__
+     - fseq_channel
+     - trial, not kept: in the ECO on run 043's routed database, buffer chains of four or more on failing paths taken apart and built again as balanced trees of eight (five trees; ``runs/044-chain-rebuild.patch``)
+     - -0.132 / -0.177 (flow final; first round's estimate -0.153)
+     - +0.212 / +0.056
+     - 0
+     - 0 router violations
+     - as run 043
+     - as run 043
+   * - `044 <044-intake-budget-eco-wires.rst>`__
+     - fseq_channel
+     - run 043's netlist with ``stg_out_ready`` budgeted at 5.2 ns, from the floorplan to GDS by make (flow of b706d4e); sign-off with ``--record`` on e14b911 passes
+     - +0.038 / 0.000 (flow final and sign-off); placed -0.009, global routes -0.327
+     - +0.191 / +0.054 (sign-off +0.039, worst corner)
+     - 0
+     - 0 router violations; sign-off drc and lvs pass
+     - 17,338 in synthesis
+     - 445,010 cells (sign-off)
+   * - `044 <044-intake-budget-eco-wires.rst>`__
+     - fseq_top
+     - trial: run 043's routed database through the first ECO round with the wires of unchanged nets put back (466), in a scratch folder; stopped at the reroute's 7th iteration
+     - as run 043
+     - as run 043
+     - 0 (10.58 m)
+     - 25,926, then 3,602, 2,988 and 184 at the 7th iteration (run 043: 31,911, 6,487, 5,358)
+     - as run 043
+     - as run 043
+   * - `044 <044-intake-budget-eco-wires.rst>`__
+     - fseq_top
+     - the RTL of 45aa2fd from synthesis to GDS and hand-off views: by make to the global routes, then by hand with the flow's scripts; two ECO rounds with the wires of unchanged nets put back, and a scripted ECO after the first sign-off (two nets on the partition's final obstructions, two hold cells); sign-off on a6b47a4 fails on setup alone (29 checks pass)
+     - -1.224 / -117.5 (flow final); placed -1.438 / -128.0, global routes -1.345 / -178.1
+     - +0.159 / +0.040 (flow final)
+     - 0 (10.36 m)
+     - 0 router violations and 0 antenna nets after the second ECO round
+     - 40,637 in synthesis, 11,728 flops
+     - 1,605,648 in synthesis

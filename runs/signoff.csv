@@ -14,19 +14,19 @@ fseq_channel,setup_slack_ns,0.037726
 fseq_channel,synth_cells,17338
 fseq_channel,timed_endpoints,23162
 fseq_channel,wire_length_um,1.62293e+06
-fseq_top,bench_cycles,46912
+fseq_top,bench_cycles,46516
 fseq_top,bench_read_latency_cycles,9
 fseq_top,bench_sector_cycles,267
-fseq_top,cell_area_um2,1.7992e+06
-fseq_top,core_area_um2,9.00828e+06
-fseq_top,die_area_um2,9.26049e+06
-fseq_top,excepted_endpoints,27193
+fseq_top,cell_area_um2,1.60975e+06
+fseq_top,core_area_um2,8.657e+06
+fseq_top,die_area_um2,8.90528e+06
+fseq_top,excepted_endpoints,25149
 fseq_top,exceptions,15
-fseq_top,hold_slack_ns,0.026836
+fseq_top,hold_slack_ns,0.039946
 fseq_top,max_delays_ns,33.39
 fseq_top,period_ns,8.695
-fseq_top,power_mw,139.04
-fseq_top,setup_slack_ns,-1.31323
-fseq_top,synth_cells,46967
-fseq_top,timed_endpoints,79331
-fseq_top,wire_length_um,1.09135e+07
+fseq_top,power_mw,146.061
+fseq_top,setup_slack_ns,-1.22397
+fseq_top,synth_cells,40637
+fseq_top,timed_endpoints,72939
+fseq_top,wire_length_um,8.77357e+06
