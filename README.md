@@ -57,21 +57,21 @@ floorplan on older commits.
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review
-table, the Murphi models (`make model`), the ECC reference model, the whole RTL at full size with
-all 13 SRAM macros, the top-level testbench (twelve runs, all pass, with coverage and mutants run
-in CI; the six cases of the mends fail on the RTL before them, runs 043 and 044), the scheduler's
-unit bench against its reference model and its lockstep bench against the matrix version (`make
+Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table,
+the Murphi models (`make model`), the ECC reference model, the whole RTL at full size with all 13
+SRAM macros, the top-level testbench (twelve runs, all pass, with coverage and mutants run in CI;
+the six cases of the mends fail on the RTL before them, runs 043 and 044), the scheduler's unit
+bench against its reference model and its lockstep bench against the matrix version (`make
 sched-tb`, `make sched-lockstep`, both in CI), the constraints for both modes, the scan shift
 simulation through every chain (`make scan-shift`), the four-state simulation of the top (`make
-xsim`, passes on the RTL of run 044), and the partition from RTL to GDS, abstract and per-corner Liberty, with two timing ECO
-rounds on the routed database. The partition's sign-off of run 044 passes all 28 checks; the rows
-are in `runs/signoff.csv`. The top has a final routed database, GDS, per-corner Liberty and SDC of
-both modes on the mended RTL (run 044), and its sign-off passes every check but setup, drc included:
-routing, lvs, electrical, crossings (the mended register bridge's synchronizer included),
-equivalence, gate-level simulation, IR drop, coverage and mutants. Flat timing passes but for the
-top's own setup miss. The outline and feed-point checks pass, and the rule check finds no cell on
-reserved tracks and no unpadded cell at either level.
+xsim`, passes on the RTL of run 044), and the partition from RTL to GDS, abstract and per-corner
+Liberty, with two timing ECO rounds on the routed database. The partition's sign-off of run 044
+passes all 28 checks; the rows are in `runs/signoff.csv`. The top has a final routed database, GDS,
+per-corner Liberty and SDC of both modes on the mended RTL (run 044), and its sign-off passes every
+check but setup: drc, routing, lvs, electrical, crossings (the mended register bridge's synchronizer
+included), equivalence, gate-level simulation, IR drop, coverage and mutants. Flat timing passes but
+for the top's own setup miss. The outline and feed-point checks pass, and the rule check finds no
+cell on reserved tracks and no unpadded cell at either level.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 
