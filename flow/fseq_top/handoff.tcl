@@ -1,4 +1,4 @@
-# fseq_top database for hand-off, read from the last ECO round's DEF with the partition's final
+# fseq_top database for hand-off, read from the closing round's DEF with the partition's final
 # abstract. The routed database carries the partition master of the early abstract with the final
 # obstructions added to it, which sign-off would read as a partition abstract of its own.
 source flow/common/open.tcl
@@ -6,7 +6,7 @@ source flow/fseq_top/views.tcl
 source flow/fseq_top/stripe_gaps.tcl
 
 set stage [expr {[info exists ::env(HANDOFF_PART)] ? $::env(HANDOFF_PART) : "read"}]
-set from [expr {[info exists ::env(HANDOFF_FROM)] ? $::env(HANDOFF_FROM) : "eco2"}]
+set from eco3
 if {$stage eq "write"} {
   open_top_checkpoint $from
   write_def $build/$from.def

@@ -106,12 +106,27 @@ $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef): $(fseq_top_BUILD)/eco.spef ;
 $(eval $(call openroad_stage,fseq_top,eco2,flow/fseq_top/eco2.tcl,$(fseq_top_BUILD)/eco.odb \
   $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco_%.spef) flow/fseq_top/eco.tcl flow/common/routing.tcl flow/common/repairs.tcl flow/common/clock.tcl \
   flow/fseq_top/pin_grid.tcl flow/fseq_top/partition_clock.tcl flow/fseq_top/clock_leaves.tcl flow/common/reset_tree.tcl))
-$(eval $(call content_stamp,$(fseq_top_BUILD)/eco2_def.stamp,$(fseq_top_BUILD)/eco2.odb flow/fseq_top/handoff.tcl \
+
+# Closing round on the second round's extraction: hold and drivers near their limits
+$(eval $(call content_stamp,$(fseq_top_BUILD)/eco2_parasitics.stamp,$(fseq_top_BUILD)/eco2.odb \
+  flow/fseq_top/parasitics.tcl flow/common/extract.tcl $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
+$(fseq_top_BUILD)/eco2.spef: $(fseq_top_BUILD)/eco2_parasitics.stamp
+	@$(RUN) $(fseq_top_BUILD)/eco2_parasitics.log env $(fseq_top_ENV) PARASITICS_STAGE=eco2 $(OPENROAD) -no_init -exit \
+	  flow/fseq_top/parasitics.tcl
+$(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco2_%.spef): $(fseq_top_BUILD)/eco2.spef ;
+$(eval $(call content_stamp,$(fseq_top_BUILD)/eco3.stamp,$(fseq_top_BUILD)/eco2.odb \
+  $(fseq_top_CORNERS:%=$(fseq_top_BUILD)/eco2_%.spef) flow/fseq_top/eco_close.tcl flow/common/routing.tcl \
+  flow/common/repairs.tcl flow/common/reports.tcl flow/fseq_top/pin_grid.tcl $(FLOW_COMMON) $(fseq_top_SETTINGS) \
+  $(fseq_top_SDC) $(fseq_top_KIT)))
+$(fseq_top_BUILD)/eco3.odb: $(fseq_top_BUILD)/eco3.stamp
+	@$(RUN) $(fseq_top_BUILD)/eco3.log env $(fseq_top_ENV) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(OPENROAD) -no_init -exit \
+	  flow/fseq_top/eco_close.tcl
+$(eval $(call content_stamp,$(fseq_top_BUILD)/eco3_def.stamp,$(fseq_top_BUILD)/eco3.odb flow/fseq_top/handoff.tcl \
   $(FLOW_COMMON) $(fseq_top_SETTINGS) $(fseq_top_KIT)))
-$(fseq_top_BUILD)/eco2.def: $(fseq_top_BUILD)/eco2_def.stamp
-	@$(RUN) $(fseq_top_BUILD)/eco2_def.log env $(fseq_top_ENV) HANDOFF_PART=write $(OPENROAD) -no_init -exit \
+$(fseq_top_BUILD)/eco3.def: $(fseq_top_BUILD)/eco3_def.stamp
+	@$(RUN) $(fseq_top_BUILD)/eco3_def.log env $(fseq_top_ENV) HANDOFF_PART=write $(OPENROAD) -no_init -exit \
 	  flow/fseq_top/handoff.tcl
-$(eval $(call openroad_stage,fseq_top,handoff,flow/fseq_top/handoff.tcl,$(fseq_top_BUILD)/eco2.def \
+$(eval $(call openroad_stage,fseq_top,handoff,flow/fseq_top/handoff.tcl,$(fseq_top_BUILD)/eco3.def \
   flow/fseq_top/stripe_gaps.tcl))
 $(eval $(call openroad_gui_stage,fseq_top,final,flow/fseq_top/final.tcl,$(fseq_top_BUILD)/handoff.odb \
   flow/common/extract.tcl))
