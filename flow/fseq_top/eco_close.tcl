@@ -1,10 +1,8 @@
-# fseq_top closing round on the last ECO round's routed database and its own extraction
+# fseq_top closing round on the second ECO round's routed database, with its own extraction
 #
 # The second round repairs on estimates and then reroutes, so its extracted result can still hold
-# a hold endpoint or a driver over its capacitance limit (run 044: -5 ps of hold at the fast corner;
-# a clean build of 4c7086d: -30 ps of hold and one nand output at 300.8 fF against 300). Here the
-# drivers near a limit get the next size up, or a buffer where there is none, the hold endpoints
-# under the margin get a delay cell, and only the nets of those cells are routed again.
+# a hold endpoint under the margin or a driver near its capacitance or slew limit. Those endpoints
+# get a delay cell, those drivers the next size up or a buffer, and only their nets are routed again.
 source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/common/routing.tcl
