@@ -1,4 +1,4 @@
-// Four-state run of the top: no control output may be unknown once reset has acted
+// Four-state run of the top: no control output or register may be unknown once reset has acted
 `timescale 1ns/1ps
 module fseq_xsim_tb;
 
@@ -126,7 +126,7 @@ module fseq_xsim_tb;
   bit checking = 1'b0;
   int checked = 0;
   int unknown = 0;
-  string first_unknown = "";
+  string first_unknown_note = "";
 
   function automatic void expect_known(input bit known, input string name);
     if (known)
@@ -134,8 +134,8 @@ module fseq_xsim_tb;
     unknown++;
     if (unknown <= 20)
       $display("XSIM unknown %s at %0.1f ns", name, $realtime);
-    if (first_unknown == "")
-      first_unknown = name;
+    if (first_unknown_note == "")
+      first_unknown_note = {" (the first on ", name, ")"};
   endfunction
 
   int words_sent = 0;
@@ -167,7 +167,7 @@ module fseq_xsim_tb;
     end
   end
 
-  task automatic register_read(input bit [7:0] address, output bit [31:0] data);
+  task automatic register_read(input bit [7:0] address, output logic [31:0] data);
     @(posedge reg_clk);
     csr_addr <= address;
     csr_write <= 1'b0;
@@ -177,6 +177,28 @@ module fseq_xsim_tb;
     data = csr_rdata;
     csr_req <= 1'b0;
     wait (csr_ack === 1'b0);
+  endtask
+
+  // Every register and one unmapped address, with the reset values of the interface specification
+  bit [7:0] register_address [9] = '{8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20};
+  bit [31:0] register_reset [9] = '{32'h4653_4551, 32'h3, 32'h0, 32'h0, 32'h0, 32'hFFFF, 32'h0, 32'h0, 32'h0};
+  int register_reads = 0;
+  int register_wrong = 0;
+
+  task automatic check_registers(input string when);
+    logic [31:0] data;
+    foreach (register_address[i]) begin
+      register_read(register_address[i], data);
+      register_reads++;
+      if (data !== register_reset[i]) begin
+        bit [31:0] unknown_bits;
+        foreach (data[b])
+          unknown_bits[b] = $isunknown(data[b]);
+        register_wrong++;
+        $display("XSIM register %02h reads %h %s (unknown bits %h), expected %h", register_address[i], data, when,
+                 unknown_bits, register_reset[i]);
+      end
+    end
   endtask
 
   task automatic submit(input bit [63:0] descriptor);
@@ -190,8 +212,6 @@ module fseq_xsim_tb;
   endtask
 
   initial begin
-    bit [31:0] id;
-
     // Both resets asserted on an edge, since a variable set at time zero may not wake the flops
     #1.0;
     core_rst_n = 1'b0;
@@ -204,20 +224,22 @@ module fseq_xsim_tb;
     #2.0;
     core_rst_n = 1'b1;
 
-    // Idle, then a register read and a host read of global die 5 that the dies never answer
+    // Idle, then the registers and a host read of global die 5 that the dies never answer. The
+    // read sends no status, so every register still holds its reset value at the end.
     repeat (40) @(posedge core_clk);
-    register_read(8'h00, id);
-    if (id !== 32'h4653_4551)
-      $display("XSIM note: ID reads %08h", id);
+    check_registers("after reset");
     submit({20'h0, 4'h0, 4'h0, 20'h00100, 2'd1, 2'd1, 2'd0, 2'd2, 2'd0, 6'd9});
     repeat (300) @(posedge core_clk);
+    check_registers("at the end");
 
-    if (checked == 0)
+    if (checked == 0 || register_reads == 0)
       $display("XSIM FAIL: nothing was checked");
-    else if (unknown > 0)
-      $display("XSIM FAIL: %0d unknown control values in %0d cycles, the first on %s", unknown, checked, first_unknown);
+    else if (unknown > 0 || register_wrong > 0)
+      $display("XSIM FAIL: %0d unknown control values in %0d cycles%s, %0d of %0d register reads unknown or off their reset values",
+               unknown, checked, first_unknown_note, register_wrong, register_reads);
     else
-      $display("XSIM PASS: %0d cycles with every control output known, %0d words to channel 1", checked, words_sent);
+      $display("XSIM PASS: %0d cycles with every control output known, %0d words to channel 1, %0d register reads at their reset values",
+               checked, words_sent, register_reads);
     $finish;
   end
 
