@@ -101,12 +101,16 @@ test-scan-shift: $(BUILD)/fseq_channel/global_place.odb
 xsim:
 	$(PYTHON) scripts/xsim.py --out $(BUILD)/xsim/fseq_top
 
-# It must fail on a lost reset
+# It must fail on each lost reset in tests/cases with a verdict of its own, not a tool failure
+XSIM_BAD := lost_reset suspend_reset
 test-xsim:
 	@mkdir -p $(BUILD)/xsim
-	@if $(PYTHON) scripts/xsim.py --patch tests/cases/xsim_lost_reset.patch --out $(BUILD)/xsim/lost_reset \
-	  > $(BUILD)/xsim/lost_reset.txt; then \
-	  cat $(BUILD)/xsim/lost_reset.txt; echo "xsim.py passed a lost reset"; exit 1; fi
-	@grep '^XSIM FAIL' $(BUILD)/xsim/lost_reset.txt
+	@for case in $(XSIM_BAD); do \
+	  if $(PYTHON) scripts/xsim.py --patch tests/cases/xsim_$$case.patch --out $(BUILD)/xsim/$$case \
+	    > $(BUILD)/xsim/$$case.txt; then \
+	    cat $(BUILD)/xsim/$$case.txt; echo "xsim.py passed tests/cases/xsim_$$case.patch"; exit 1; fi; \
+	  if ! grep '^XSIM FAIL: [0-9]' $(BUILD)/xsim/$$case.txt; then \
+	    cat $(BUILD)/xsim/$$case.txt; echo "xsim.py gave no verdict on tests/cases/xsim_$$case.patch"; exit 1; fi; \
+	done
 
 .PHONY: mutants scan-shift scan-shift-fseq_channel scan-shift-fseq_top test-scan-shift xsim test-xsim
