@@ -50,5 +50,9 @@ step script-tests make test-scripts
 step scan-shift-channel make scan-shift-fseq_channel
 step scan-shift-fails make test-scan-shift
 
+# Four-state run of the top RTL, and its failing inputs
+step xsim make xsim
+step xsim-fails make test-xsim
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
