@@ -77,7 +77,7 @@
       "+test=errors",
       "+test=mix +seed=1 +rounds=2",
       "+test=catchup",
-      "+test=reads_order,busy_slot,program_intake,absent_read,reset_csr,program_backlog,ceiling_fields,rejected_data,full_order_queue"
+      "+test=reads_order,busy_slot,program_intake,absent_read,reset_csr,program_backlog,ceiling_fields,rejected_data,full_order_queue,suspend_reset"
     ],
     "timescale": "1ns/1ps"
   },

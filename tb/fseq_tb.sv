@@ -1338,6 +1338,21 @@ module fseq_tb;
         end
   end
 
+  // Program data words to die 3 of each channel since its last CMD 80h, and the cycle of its last CMD 10h
+  int die3_words [4] = '{0, 0, 0, 0};
+  longint die3_confirm_cycle [4] = '{-1, -1, -1, -1};
+  always @(posedge core_clk) begin
+    for (int c = 0; c < channel_total; c++)
+      if (core_rst_n && phy_tx_valid[c] && phy_tx_ready[c] && !phy_ce_n[c][3]) begin
+        if (phy_tx_kind[c] == 2'd0 && phy_tx_data[c][7:0] == 8'h80)
+          die3_words[c] = 0;
+        else if (phy_tx_kind[c] == 2'd0 && phy_tx_data[c][7:0] == 8'h10)
+          die3_confirm_cycle[c] = cycle;
+        else if (phy_tx_kind[c] == 2'd2)
+          die3_words[c]++;
+      end
+  end
+
   // Watchdog, and an early end once the errors have said enough
   always @(posedge core_clk) begin
     if (errors > 40) begin
@@ -3753,6 +3768,90 @@ module fseq_tb;
     reject_latency_limit = 0;
   endtask
 
+  // Core resets around the suspend point of a background program on die 3 of each channel, with a
+  // host read queued to preempt it and a read of the next channel streaming. The top registers the
+  // die's suspend event for the cycle after CMD 10h leaves, so the resets fall on the edges of the
+  // last two data words, of CMD 10h and the one after. A stale event after the reset would name a
+  // clear ceiling bit and show as a protocol error in STATUS.
+  string suspend_reset_last = "";
+
+  task automatic test_suspend_reset();
+    int die;
+    int from;
+    int slot;
+    int slot_other;
+    int hits;
+    bit [19:0] row;
+    longint start;
+    longint fall_cycle;
+    watchdog_cycles = 40000;
+    t_program = 500;
+    preload_factory(2, 0, 0);
+    for (int c = 0; c < channel_total; c++) begin
+      die = c * 4 + 3;
+      hits = 0;
+      for (int shift = 1; shift <= 4; shift++) begin
+        fork
+          suspend_reset_status();
+          begin
+            // Background program with ceiling 1, and a host read at level 2 behind it
+            op_read(((c + 1) % 4) * 4, 20'h00100, 0, 3, 1, 1'b0, slot_other);
+            from = die_log[die].size();
+            row = next_fresh_row(die);
+            op_program(die, row, 0, 0, 0, 1, 1'b1, slot);
+            wait_log(die, from, LOG_PROGRAM, row, 2000, "suspend reset");
+            op_read(die, 20'h00101, 0, 0, 2, 1'b0, slot);
+
+            // Reset on an edge after data word 265
+            start = cycle;
+            while (die3_words[c] < 265 && cycle - start < 1000)
+              @(posedge core_clk);
+            if (die3_words[c] < 265)
+              fail($sformatf("suspend reset: die %0d took %0d data words in 1000 cycles", die, die3_words[c]));
+            cycles(shift - 1);
+            die3_confirm_cycle[c] = -1;
+            fall_cycle = cycle + 1;
+            core_reset_pulse(6);
+            hits += die3_confirm_cycle[c] == fall_cycle;
+            suspend_reset_last = $sformatf("a core reset %0d edges after data word 265 of a background program on die %0d",
+                                           shift, die);
+          end
+        join
+      end
+      if (hits != 1)
+        fail($sformatf("suspend reset: %0d core resets fell in the cycle after the CMD 10h of die %0d, expected one",
+                       hits, die));
+
+      // The die's next background program runs to its end, and a read returns its data
+      fork
+        suspend_reset_status();
+        begin
+          row = next_fresh_row(die);
+          op_program(die, row, 0, 0, 0, 1, 1'b1, slot);
+          run_and_wait(slot, 4000, "first program after the suspend resets");
+        end
+      join
+      suspend_reset_last = "";
+      op_read(die, row, 0, 0, 0, 1'b0, slot);
+      wait_quiet(10000, "read after the suspend resets");
+      csr_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "no protocol error after the suspend resets");
+      csr_expect(REG_CEILING_LO, 32'h0, 32'hFFFF_FFFF, "no ceiling held after the suspend resets");
+      csr_expect(REG_CEILING_HI, 32'h0, 32'hFFFF_FFFF, "no ceiling held after the suspend resets");
+    end
+  endtask
+
+  // STATUS read in the first reg_clk cycle after the last core reset. An error is cleared once
+  // reported, so that the next reset is judged alone.
+  task automatic suspend_reset_status();
+    bit [31:0] data;
+    csr_read(REG_STATUS, data);
+    if (data != 32'h0) begin
+      fail($sformatf("STATUS reads %08h after %s", data, suspend_reset_last == "" ? "the previous die's program" :
+                     suspend_reset_last));
+      csr_write_reg(REG_STATUS, data);
+    end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3776,6 +3875,7 @@ module fseq_tb;
       "ceiling_fields": test_ceiling_fields();
       "rejected_data": test_rejected_data();
       "full_order_queue": test_full_order_queue();
+      "suspend_reset": test_suspend_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
