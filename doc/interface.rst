@@ -407,7 +407,9 @@ Resets
 ``core_rst_n`` resets the core domain. It is asserted asynchronously and released through a
 two-flop synchronizer, and every core register leaves reset on the same edge. While the core
 domain is in reset, and until that edge, every valid and ready output is 0 and every
-``phy_ce_n`` bit is 1. All queued commands, slots, ceilings and staged sectors are dropped.
+``phy_ce_n`` bit is 1. All queued commands, slots, ceilings and staged sectors are dropped, and
+so are the channels' suspend and dequeue events in flight, so STATUS reads 0 after a core reset
+until a new protocol error.
 
 ``reg_rst_n`` resets only the ``reg_clk`` side of the register handshake. The core domain keeps
 running, and no core register changes.
