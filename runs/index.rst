@@ -478,3 +478,21 @@ written by the flow's placement stage and scaled down with ImageMagick.
      - 0 router violations and 0 antenna nets after the second ECO round
      - 40,637 in synthesis, 11,728 flops
      - 1,605,648 in synthesis
+   * - `045 <045-closing-round-reset-tests.rst>`__
+     - fseq_channel
+     - the RTL of 2b1afe0 from synthesis to GDS by make from an empty build folder; sign-off on 2b1afe0 passes with the same figures as run 044
+     - +0.038 / 0.000 (flow final and sign-off)
+     - +0.191 / +0.054 (sign-off +0.039, worst corner)
+     - 0
+     - 0 router violations; sign-off drc and lvs pass
+     - 17,338 in synthesis
+     - 445,010 cells (sign-off)
+   * - `045 <045-closing-round-reset-tests.rst>`__
+     - fseq_top
+     - the RTL of 2b1afe0 from synthesis to GDS and hand-off views by make from an empty build folder, with the closing ECO round (eco3) after the second; sign-off on 2b1afe0 fails on setup alone
+     - -1.234 / -137.3 (flow final); placed -1.438 / -128.2, global routes -1.343 / -177.0
+     - +0.160 / +0.031 (flow final)
+     - 0 (10.37 m)
+     - 0 router violations and 0 antenna nets after the closing round
+     - 40,637 in synthesis, 11,728 flops
+     - 1,605,648 in synthesis

@@ -17,16 +17,16 @@ fseq_channel,wire_length_um,1.62293e+06
 fseq_top,bench_cycles,46516
 fseq_top,bench_read_latency_cycles,9
 fseq_top,bench_sector_cycles,267
-fseq_top,cell_area_um2,1.60975e+06
+fseq_top,cell_area_um2,1.6082e+06
 fseq_top,core_area_um2,8.657e+06
 fseq_top,die_area_um2,8.90528e+06
-fseq_top,excepted_endpoints,25149
+fseq_top,excepted_endpoints,25167
 fseq_top,exceptions,15
-fseq_top,hold_slack_ns,0.039946
+fseq_top,hold_slack_ns,0.031229
 fseq_top,max_delays_ns,33.39
 fseq_top,period_ns,8.695
-fseq_top,power_mw,146.061
-fseq_top,setup_slack_ns,-1.22397
+fseq_top,power_mw,145.992
+fseq_top,setup_slack_ns,-1.23387
 fseq_top,synth_cells,40637
-fseq_top,timed_endpoints,72939
-fseq_top,wire_length_um,8.77357e+06
+fseq_top,timed_endpoints,72948
+fseq_top,wire_length_um,8.76421e+06
