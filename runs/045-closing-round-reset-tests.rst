@@ -93,7 +93,8 @@ Of the 191 endpoints, 160 are in the die scheduler's readiness loop, 26 in the c
 the host interface. Hold passes in both modes at every corner (+0.031 ns at the fast corner), as
 do drc (66 minutes), lvs, routing, electrical, IR drop (0.21% / 0.68%), coverage (98.80% /
 98.12%) and mutants (26 of 30 and 19 of 20, the same five survivors). The open list now names the
-setup item by its key, so that sign-off reports it as open.
+setup item by its key; a run of the slack check alone on c6e2cb9 reports it as open
+(``OPEN  slack  38 of 39 items passed``). The whole top was not signed off again with that list.
 
 ========================== ============== ==============
 Figure (fseq_top)          run 044        run 045

@@ -51,7 +51,7 @@ and the floorplan on older commits.
 | clock skew and insertion at the partition boundary | within 0.25 ns | -0.098 to +0.025 ns (flat timing, both modes and corners); insertion 2.07 ns slow, 0.87 ns fast | 045 |
 | mutants caught | 85% of all, 70% of control | partition 26/30 and 18/20 (sign-off); top 26/30 and 19/20 (sign-off) | 045 |
 | coverage, lines and branches | 90% | partition 97.55% / 96.36% (sign-off); top 98.80% / 98.12% (sign-off) | 045 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top FAIL on setup alone (29 checks pass); both on 2b1afe0 | 045 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top FAIL on setup alone (29 checks pass); both on 2b1afe0, and the slack check alone reports the top's setup item open under the open list of c6e2cb9 | 045 |
 
 ## Status
 
